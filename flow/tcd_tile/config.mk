@@ -71,6 +71,12 @@ export PLACE_DENSITY          = 0.66
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Timing weights up to 8 on the worst 30% of nets. With the placer's own
+# weights the candidate paths ran from the tile's north end to the pin block
+# and back; the tile then placed at -0.51 ns and overflowed global routing
+# (tile-13), and with these at -0.23 ns with no overflow (tile-14).
+export GLOBAL_PLACEMENT_ARGS  = -timing_driven_net_weight_max 8 -timing_driven_nets_percentage 30
+
 # Scan chains by place after global placement, supplies of added buffers,
 # setup repair by sizing once the cells are legal
 export POST_GLOBAL_PLACE_TCL             = $(TCD_FLOW)/common/stitch.tcl
