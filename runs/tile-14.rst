@@ -37,3 +37,20 @@ The shorter nets also took a third of the congestion: the placer inflated
 the cells by 15.6% for routability rather than 33.4%, and the global route
 has no overflow. Tile-14 meets the placement target of -0.36 ns on the
 current RTL.
+
+Tree, route and views (``make tile-final tile-views``, eight threads): the
+detailed router reached 0 violations in 23 minutes, and the whole target
+took 35 minutes. The flow's final report on the routed database:
+
+=================================  ============================
+Figure (``6_report``, flow's own)  tile-14
+=================================  ============================
+Router violations                  0
+Setup WNS / TNS (ns), slow         -1.62 / -81.7
+Hold WNS (ns)                      +0.05
+Utilization                        63%
+=================================  ============================
+
+The routed worst path runs from an active coefficient register through the
+far tail into a partial tail. Tile-12's routed figure was -0.77 ns. Setup at
+the routed stage is the subject of tile-15; tile-14 was not signed off.
