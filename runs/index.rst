@@ -53,6 +53,12 @@ top-14     tcd_top   placement, loop in the flow       -0.25     -7.63     ..   
 tile-13    tcd_tile  placement, RTL of 39e35f7         -0.51     -6.49     ..        545 edges (GRT-0116)   ..                60%                      tile-13.rst
 top-15     tcd_top   tree on top-14, global route      -1.20     -224.8    +0.12     stopped, 180-233       ..                ..                       top-15.rst
 top-15b    tcd_top   Metal3 at 0.1, detailed route     -3.32     -1221.0   -1.45     0                      15,990, stopped   ..                       top-15.rst
+tile-14    tcd_tile  placement, timing weights         -0.23     -0.38     ..        0                      ..                59%                      tile-14.rst
+tile-14r   tcd_tile  routed, GDS (flow report)         -1.62     -81.65    +0.05     0                      0                 285,331 (63%)            tile-14.rst
+tile-15    tcd_tile  placement, slews held to 0.75 ns  -0.10     -0.28     ..        ..                     ..                269,994 (59%)            tile-15.rst
+tile-15g   tcd_tile  global route with repair          -0.85     -55.2     +0.05     0                      ..                ..                       tile-15.rst
+tile-15r   tcd_tile  routed, GDS (flow report)         -0.40     -8.23     +0.07     0                      0                 293,347 (65%)            tile-15.rst
+top-16     tcd_top   placement, tile-15 placed views   -0.04     -0.18     ..        ..                     ..                84% with macros          top-16.rst
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,

@@ -101,10 +101,11 @@ export POST_CTS_TCL           = $(TCD_FLOW)/common/cts.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(TCD_FLOW)/common/global_route.tcl
 
-# No repair at global routing: its resized cells sent the tile's incremental
-# global route over capacity (GRT-0232, tile-9), where the full route had no
-# overflow. Setup is repaired after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global routing, by sizing and swaps as after the tree. In tile-9
+# its resized cells sent the incremental route over capacity (GRT-0232); the
+# placement of tile-15 leaves Metal3 at 46% and the repair routes, gaining
+# about 0.25 ns on the router's parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Fill without decap cells, which break the Metal1 rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
