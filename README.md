@@ -11,11 +11,11 @@ the eight-state add-compare-select, the final decision, a sign-sign LMS engine
 with four 256 x 32 SRAMs, and a 20 MHz serial control ring.
 
 **Status: not signed off.** Both levels are placed within the placement
-target at 7.27 ns on the frozen RTL (tile-12 -0.08 ns, top-14 -0.25 ns). The
-tile rebuilt from the current RTL, whose only change since is a rewrite of
-the same logic for Icarus, places at -0.51 ns (tile-13). The tile is routed
-with no router, DRC or LVS fault, and its second full sign-off run fails only
-on setup, by 1.09 ns at its output budget and 0.97 ns inside
+target at 7.27 ns on the current RTL (tile-15 -0.10 ns, top-16 -0.04 ns). The
+tile-15 route has no router fault and misses setup by 0.40 ns in the flow's
+own report (runs/tile-15.rst); it has not yet been through ``signoff``. The
+last full sign-off run of the tile, on tile-12, fails only on setup, by
+1.09 ns at its output budget and 0.97 ns inside
 (runs/signoff-2.rst). The top's new placement has its tree (setup -1.20 ns with
 the built tree) and routes globally with more room on Metal3, but its
 detailed route was still at 15,990 violations after three passes and was
@@ -39,8 +39,8 @@ latest measured figure, with the run that made it. Runs are recorded in
 | Latency, sample port to decision port | at most 20 enabled cycles | 19 | bench, every run (`signoff --only bench`) |
 | Throughput | 1 symbol per enabled cycle | 1.000 | bench `+case=workload` |
 | Decisions bit-exact to the reference model | every decision | every decision of the case runs, on RTL and the tile's final netlist | bench, gatesim (signoff-2) |
-| Setup at slow corner, tile | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.08 ns at placement on the frozen RTL, -0.51 ns on the current RTL; -1.09 ns routed | tile-12, tile-13, signoff-2 |
-| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.25 ns at placement; -5.62 ns routed on the older placement | top-14, signoff-1 |
+| Setup at slow corner, tile | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.10 ns at placement on the current RTL; -0.40 ns routed (flow report), -1.09 ns at sign-off on tile-12 | tile-15, signoff-2 |
+| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.04 ns at placement; -5.62 ns routed on the older placement | top-16, signoff-1 |
 | Hold at slow and fast corners | met | tile: +0.07 ns (fast); top: -0.06 ns func, -0.78 ns shift on the older placement | signoff-2, signoff-1 |
 | Tile utilization | 58% at start | 51% at start, 66% routed, on an outline enlarged for routing | tile-12 |
 | Scan chains | at most 300 flops, balanced within 10% | 285 to 286 per tile chain, 276 to 284 in the top, 3.5% apart | tile-12, top-14 (stitch logs) |
