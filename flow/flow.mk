@@ -87,11 +87,13 @@ top-synth:
 top-place: tile-views
 	$(TOP_ORFS) place
 
-# The top's detailed route is most of its run (about three hours on six
-# threads, top-19), so it takes twelve threads. The router's passes came out
-# the same on six and on eight threads (top-19).
+# The top's detailed route is most of its run, so routing takes twelve
+# threads; its passes came out the same on six, eight and twelve threads
+# (top-19, top-20). The tree's step keeps the three threads on which its
+# result was built and measured (top-20).
 top-final: top-place
-	$(TOP_ORFS) NUM_CORES=12 cts route finish
+	$(TOP_ORFS) NUM_CORES=3 cts
+	$(TOP_ORFS) NUM_CORES=12 route finish
 
 flow-place: tile-place top-place
 

@@ -115,6 +115,15 @@ export TCD_REPAIR_BUFFERING              = 1
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.05
+
+# Left to choose, the tree builder took sg13g2_buf_16 for every clock buffer
+# and delay buffer. Below tile 2's pin block, where the loop's gated branches
+# meet, they filled 12% of the rows and took the strip's top edge from 77% at
+# placement to 97% with the tree, where the detailed router's last faults
+# lay. With the tree built from sg13g2_buf_4 and sg13g2_buf_8 that patch
+# holds 88%, and the router starts from 23,991 violations instead of 25,710
+# (top-20).
+export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TCD_FLOW)/tcd_top/cts.tcl
 
