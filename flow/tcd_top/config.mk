@@ -149,6 +149,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TCD_FLOW)/tcd_top/global_route.tcl
 # overflow. Setup is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Nets that share a name with an instance are renamed before the final
+# netlist and parasitics are written (final_names.tcl).
+export PRE_FINAL_REPORT_TCL = $(TCD_FLOW)/common/final_names.tcl
+
 # Fill without decap cells, which break the Metal1 rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export OR_SEED              = 7
