@@ -103,3 +103,12 @@ set_input_delay {*}$at_ring 0.0 [get_ports ring_rst_n]
 # touched.
 set_max_delay 7.27 -ignore_clock_latency -from [get_cells {u_ring.g_held_command*}] -to [get_cells {u_ring.g_core_command*}]
 set_false_path -hold -from [get_cells {u_ring.g_held_command*}] -to [get_cells {u_ring.g_core_command*}]
+
+# The request toggle's path into its first synchronizer stage carries no data
+# in shift either, for the same reason: that stage takes its scan input. Its
+# launch on the ring_clk tree, about 2 ns ahead of the core's registers,
+# missed hold by 1.83 ns at slow (top-20). It keeps func's bound and drops its
+# hold check. The acknowledge toggle runs from the core's later tree to the
+# ring's earlier one, so its hold is met and stays checked.
+set_max_delay 7.27 -ignore_clock_latency -from [get_cells {u_ring.request$*}] -to [get_cells {u_ring.u_request_sync.stage1$*}]
+set_false_path -hold -from [get_cells {u_ring.request$*}] -to [get_cells {u_ring.u_request_sync.stage1$*}]
