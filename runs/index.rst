@@ -76,16 +76,24 @@ top-19     tcd_top   detailed route                    ..        ..        ..   
                                                                                                             12, unfinished
 tile-17    tcd_tile  earlier active coefficient        -0.37     -4.50     +0.06     0                      0                 ..                       tile-17.rst
                      clock, not kept
+top-20s    tcd_top   placement, loop scale 0.6,        -0.38     -48.61    ..        ..                     ..                ..                       top-20.rst
+                     stopped
+top-20b    tcd_top   buf_16 tree routed, 12 threads    ..        ..        ..        0                      176 after pass    ..                       top-20.rst
+                                                                                                            13, stopped
+top-20g    tcd_top   buf_4/buf_8 tree, global route    -1.67     -546.5    -0.02     0                      ..                ..                       top-20.rst
+top-20     tcd_top   buf_4/buf_8 tree, routed, final   -1.82     -576.9    ..        0                      0                 624,838 of own cells     top-20.rst
+signoff-5  tcd_top   sign-off parts on top-20          -2.23     -819.3    -0.033    0                      ..                624,838 (85.9%)          signoff-5.rst
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
 ``top-4_place.png`` (fenced) and ``top-5_place.png``. Routed pictures:
-``tile-10_final.png``, ``tile-15_final.png`` (the rebuilt tile of signoff-4, its pin block at the east end of the south edge) and ``top-12_final.png`` (``make pictures``). The
+``tile-10_final.png``, ``tile-15_final.png`` (the rebuilt tile of signoff-4, its pin block at the east end of the south edge), ``top-12_final.png`` and ``top-20_final.png`` (the first clean route of the current top; ``make pictures``). The
 sign-off runs are in ``signoff-1.rst``, and the flat timing and clock skew
 of their levels in ``flat-1.rst``. ``top-13_place.png`` and ``top-14_place.png``
 show the ACS loop's registers drawn to the middle. The second full sign-off
 runs are in ``signoff-2.rst``, and the tile runs on both outlines in
-``signoff-3.rst``.
+``signoff-3.rst``. The routed top-20's sign-off parts, flat timing, clock
+skew, scan shift and hand-off views are in ``signoff-5.rst``.
 
 2 Function runs
 ===============

@@ -19,24 +19,30 @@ start the tile did not route on its four signal layers, so it keeps a
 runs/tile-16.rst). Three attempts on the tile's setup are recorded; what
 limits them is the depth of the partial tail's multiply and add between
 registers whose clocks cannot move without moving the port budgets
-(runs/tile-15.rst, runs/eco-1.rst, runs/tile-17.rst). The top (top-19)
-places at -0.38 ns, balances its tree over the gated branches and the tile
-pins (0.39 ns of register clock spread over all five partitions at slow,
-3.03 ns insertion, placement estimate), routes globally with no overflow at
--1.78 ns on the router's parasitics, and its detailed route is recorded in
-runs/top-19.rst: with Metal2 held back in global routing it converged faster than
-top-18, but was still at 179 violations after its twelfth pass (about 3 hours 30
-minutes on six threads) when the session had to land, so the current top has
-no routed database, GDS or sign-off run. The top's last routed sign-off on record
-is still top-12 (runs/signoff-1.rst, -5.62 ns). The RTL is frozen at commit
-9757f1e, with two later changes for failing tests (runs/rtl-changes.rst),
-and the die outline is locked (section 6 of the specification).
+(runs/tile-15.rst, runs/eco-1.rst, runs/tile-17.rst).
 
-**Release 1.0 has not been made.** The tile's run under the release bars
-fails on its three open items (setup, outline goal, record; runs/signoff-4.rst),
-and the current top has no routed database to release from.
+The top (top-20) is routed clean and went through `signoff` in parts
+(runs/top-20.rst, runs/signoff-5.rst): routing, antennas, grid, macros,
+power (70.60 mW of its own at typical), IR drop, crossings, clocks,
+constraints, bench, coverage, mutants, gate simulation and equivalence
+pass. Open: setup -2.23 ns at slow on the ACS loop (8.0 ns of loop logic
+against the 6.70 ns that the period leaves), hold misses of up to 0.033 ns
+at fast from three scan inputs and into one SRAM, slew and capacitance at
+the SRAM pins and ten unbuffered scan ports, LVS and the level check, which
+wait for the tile's own sign-off, and the sign-off DRC, which had not
+finished when the session landed. Over the top and all four tiles the
+routed clock tree gives 0.451 ns of skew and 3.893 ns of insertion at slow
+(0.182 and 1.664 ns at fast), and every one of the 24 scan chains shifts in
+simulation. The RTL is frozen at commit 9757f1e, with two later changes
+for failing tests (runs/rtl-changes.rst), and the die outline is locked
+(section 6 of the specification).
 
-![Routed top (top-12): four tiles in a row along the north, the strip with its four SRAMs along the south](runs/top-12_final.png)
+**Release 1.0 has not been made.** No `make signoff` has run from a clean
+checkout on the current top, the tile's run under the release bars fails on
+its three open items (setup, outline goal, record; runs/signoff-4.rst), and
+the top has the open items above.
+
+![Routed top (top-20): four tiles in a row along the north, the strip with its four SRAMs along the south](runs/top-20_final.png)
 
 ## Targets and results
 
@@ -48,18 +54,18 @@ latest measured figure, with the run that made it. Runs are recorded in
 |---|---|---|---|
 | Latency, sample port to decision port | at most 20 enabled cycles | 19 | bench, every run (signoff-4) |
 | Throughput | 1 symbol per enabled cycle | 1.000 | bench `+case=workload` (signoff-4) |
-| Decisions bit-exact to the reference model | every decision | every decision of the case runs, on RTL and the tile's final netlist | bench, gatesim (signoff-4) |
+| Decisions bit-exact to the reference model | every decision | every decision of the case runs, on RTL and on the final netlists of the tile and the top | bench, gatesim (signoff-4, signoff-5) |
 | Setup at slow corner, tile | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.10 ns at placement; -0.70 ns inside and -0.50 ns at the output budget at sign-off | tile-15, signoff-4 |
-| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.78 ns at global route; -5.62 ns at sign-off on the older top-12 | top-19, signoff-1 |
-| Hold at slow and fast corners | met | tile +0.051 ns; top -0.01 ns at global route (top-19), -0.06 ns func, -0.78 ns shift at sign-off on top-12 | signoff-4, top-19, signoff-1 |
+| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop) | top-19, top-20, signoff-5 |
+| Hold at slow and fast corners | met | tile +0.051 ns; top +0.034 ns at slow, -0.033 ns at fast and -0.014 ns at typical in both modes (scan inputs, one SRAM input) | signoff-4, signoff-5 |
 | Tile utilization | 58% at start | 50.6% at start on a 537.60 x 861.84 um tile; 58% did not route on Metal2 to Metal4 | tile-15, tile-16 |
 | Tile outline | at most 427,000 um2 | 463,325 um2 | signoff-4 |
-| Die outline | at most 3,195,000 um2, 1.59 to 1.61 | 2,259.84 x 1,413.72 um, 1.60 | top-19 floorplan |
-| Scan chains | at most 300 flops, balanced within 10% | 285 to 286 per tile chain (shift simulation on the routed tile), 276 to 284 in the top; chain 23 ends on `u_ring.segment[9]` | signoff-4, top-19 (stitch logs) |
-| Clock insertion | 4.6 ns | 3.03 ns at slow, 1.33 ns at fast, over the top and all four tiles, on the built tree with placement estimates (no wires) | top-19 (`make clock-skew HIER_STAGE=4_cts`) |
-| Clock skew over all five partitions | 0.6 ns | 0.39 ns at slow, 0.19 ns at fast, same run; 1.48 ns flat on the routed top-12 | top-19, flat-1 |
-| Static IR drop | 1.5% tile, 1.5% top | tile 0.34%; top passed on top-12 | signoff-4, signoff-1 |
-| Power | sustained workload, typical | tile 29.43 mW, 100% of pins annotated; top not yet run on a current routed top | signoff-4 |
+| Die outline | at most 3,195,000 um2, 1.59 to 1.61 | 2,259.84 x 1,413.72 um (3,194,781 um2), 1.5985 | signoff-5 |
+| Scan chains | at most 300 flops, balanced within 10% | 24 chains of 276 to 286 flops (3.5% apart) through the routed top and its tiles, each shifted in simulation; chain 23 ends on `u_ring.segment[9]` | signoff-5 (`make scan-shift-top`) |
+| Clock insertion | 4.6 ns | 3.893 ns at slow, 1.664 ns at fast, over the top and all four tiles, routed, with SPEF | signoff-5 (`make clock-skew`) |
+| Clock skew over all five partitions | 0.6 ns | 0.451 ns at slow, 0.182 ns at fast, same run | signoff-5 |
+| Static IR drop | 1.5% tile, 1.5% top | tile 0.34%; top 0.235% on VDD, 0.132% on VSS | signoff-4, signoff-5 |
+| Power | sustained workload, typical | tile 29.43 mW, 100% of pins annotated; top's own 70.60 mW, 100% of 132,615 pins annotated, with the tiles counted only by their Liberty views (four tiles at the tile's own figure would add about 118 mW, an estimate) | signoff-4, signoff-5 |
 | Coverage | 90% of lines and branches | top 97.9% lines, 96.8% branches; tile 100% | CI coverage runs (runs/mutants.rst, section 3) |
 | Mutants | 85% of 30, 70% of 20 control | top 100% (30 of 30), 100%; tile 93.3% (28 of 30, both survivors proved equivalent), 100% | runs/mutants.rst, section 4 |
 
@@ -124,8 +130,10 @@ layers, chains). Each has a target that feeds it a bad input and must fail.
   the partial tail is short on both sides (-0.70 ns in, -0.28 ns out), and
   clocking the active coefficients earlier gained 0.12 ns inside but lost
   0.08 ns at `cand_metric_b` (runs/tile-17.rst, not kept). The port budgets
-  were not moved, since no flat timing of a routed hierarchy with the
-  current top exists yet.
+  were not moved: the flat timing of the routed hierarchy misses by 0.84 ns
+  across the tile boundary itself, from a tile decision copy into tile 3's
+  partial tail, so neither side of that crossing has slack to give
+  (runs/signoff-5.rst).
 - The tile starts at 50.6%, not the specification's 58%, and its outline
   misses the 427,000 um2 limit. At 58% global routing on Metal2 to Metal4
   did not converge in five placements and layer settings, and routing on
@@ -139,20 +147,25 @@ layers, chains). Each has a target that feeds it a bad input and must fail.
   divergence warning that follows its timing round; run without the revert
   it stops with GPL-0307 (runs/top-18.rst). A converged variant places
   0.4 ns worse.
-- The ACS loop misses setup at the top: -0.38 ns at placement, -1.77 ns at
-  global route (top-18). Most of what the tree costs it is the 5% derate on
-  about 3.2 ns of unshared clock path; balancing the gated branches left the
-  loop's worst path nearly unchanged.
-- Every sign-off figure of a routed top and the flat timing are from the
-  older top-12 (signoff-1, flat-1). The clock skew and insertion over all
-  five partitions of the current top come from its built tree with
-  placement estimates, without wire delays (top-19).
-- The top's detailed route converges slowly: most of its remaining faults
-  are Metal2 shorts and spacing faults at x = 1,000 to 1,500 um, y = 300 to
-  500 um, below the pin block of tile 2 (runs/top-19.rst). A session's
-  rebuild of both levels from an empty folder takes about two and a half
-  hours to the top's global route, and the top's detailed route did not
-  finish within the rest of the session.
+- The ACS loop misses setup at the top: -2.23 ns at sign-off on top-20
+  (runs/signoff-5.rst). Its 8.0 ns of logic from the candidate registers to
+  the tile decision copies exceed the 6.70 ns that the period leaves after
+  uncertainty and setup time, and the capture clock comes 0.46 ns before the
+  launch, most of it the 5% derate on about 3.3 ns of unshared tree.
+  Balancing the gated branches left the loop's worst path nearly unchanged.
+- Hold misses of up to 0.033 ns at fast remain at three scan inputs and one
+  SRAM input, and slew and capacitance misses at the SRAM pins and ten scan
+  ports without a buffer; no ECO round has run on the top, and the ECO round
+  is not part of the sign-off chain (runs/eco-1.rst, runs/signoff-5.rst).
+- The top's LVS waits for the tile: `signoff` checks a macro inside a level
+  only once the macro has passed its own run.
+- The top's sign-off checks ran in parts on the build folder's database,
+  not as one `make signoff` from a clean checkout (runs/signoff-5.rst).
+- The top's detailed route took 1 h 45 min on eight threads with the
+  buf_4/buf_8 tree, after about two hours of rebuild to global route; its
+  remaining faults in the late passes lay along the strip's top edge below
+  the tiles' pin blocks, where the rows are 82 to 88% full after the tree
+  (runs/top-20.rst).
 - The flow's own setup repair with buffering strings rebuffer chains that
   legalization pulls apart. The flow repairs the tile by sizing alone and the
   top by sizing and then buffering (runs/tile-8.rst, runs/top-9-11.rst).
@@ -163,5 +176,4 @@ layers, chains). Each has a target that feeds it a bad input and must fail.
 - In shift mode every SRAM is clocked, with its enables taken from
   shifting registers. This is harmless to function but costs shift power.
 - Release 1.0 has not been made: no `make signoff` has completed from a
-  clean checkout, since the top's detailed route takes longer than the rest
-  of a session after the rebuild (runs/top-19.rst).
+  clean checkout on the current top, and both levels have open items.
