@@ -114,24 +114,28 @@ over the top and the four tiles to 0.6 ns (the specification, section 7). The
 chip balances the canceller's and the PCS's trees to that insertion delay,
 so that the port budgets of section 4 hold at both boundaries.
 
-The following table gives the measured insertion delay.
+The following table gives the measured insertion delay, on the routed
+top-20 with its tiles (not signed off; signoff-5).
 
 ====================================  ===========================================
 Figure                                Value
 ====================================  ===========================================
-insertion delay of ``clk``, pin to    estimate: latest register 3.03 ns at slow,
-registers of the top and the tiles    1.33 ns at fast (top-19, built tree, no
-                                      wire delays); to be measured on the
-                                      signed-off database
-register clock spread over the top    estimate: 0.39 ns at slow, 0.19 ns at fast
-and the tiles                         (same run); to be measured on the
-                                      signed-off database
-insertion delay of ``ring_clk``       to be measured on the signed-off database
+insertion delay of ``clk``, pin to    latest register 3.893 ns at slow, 1.664 ns
+registers of the top and the tiles    at fast (``make clock-skew``, both
+                                      netlists with their SPEF)
+register clock spread over the top    0.451 ns at slow, 0.182 ns at fast (same
+and the tiles                         run); earliest register in ``u_tile0``
+mean clock arrival at the top's       3.687 ns at slow, 2.289 ns at typical,
+registers, ``clk``                    1.525 ns at fast (sign-off timing run)
+mean clock arrival, ``ring_clk``      1.287 ns at slow, 0.783 ns at typical,
+                                      0.501 ns at fast (same run)
+SRAM clock pins                       3.50 to 3.66 ns at slow, inside the
+                                      registers' spread
 ====================================  ===========================================
 
-The estimates come from ``make clock-skew HIER_STAGE=4_cts``, which times
-both netlists with their built trees and pin loads only. They are not
-sign-off figures.
+The tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` (the
+specification, section 7). Earlier figures of top-19 were placement
+estimates without wires (3.03 ns, 0.39 ns at slow).
 
 Inside a tile the tree takes the following delays from the tile's ``clk`` pin
 to its registers, as the tile's timing model gives them (routed run tile-15,
@@ -247,9 +251,10 @@ goes from the later ``clk`` tree to the earlier ``ring_clk`` tree, which is
 safe for hold. ``scan_out[23]`` is driven by a ``ring_clk`` flop. In ``func``
 both ``test_mode`` and ``scan_en`` must be held low.
 
-The chain lengths above were counted at the stitch of the placed levels. The
-lengths in the final databases are to be measured on the signed-off
-database.
+The chain lengths above are those of the routed top-20 and its tiles:
+``make scan-shift-top`` traced and shifted all 24 chains in simulation of
+the final netlists, 6,828 flops, 276 to 286 long (signoff-5). Chain 23
+holds 276 flops and ends on ``u_ring.segment[9]``.
 
 7 Power
 =======
@@ -284,12 +289,16 @@ so far.
 ==================================  ===========================================
 Figure                              Value
 ==================================  ===========================================
-static IR drop                      tile 0.34% on VDD (signoff-4); top to be
-                                    measured on the signed-off database
+static IR drop                      tile 0.34% on VDD (signoff-4); top 0.235%
+                                    on VDD and 0.132% on VSS (signoff-5)
 power at the workload of sign-off   tile 29.43 mW at typical, every pin's
                                     activity from the bench's sustained
-                                    workload (signoff-4); top to be measured
-                                    on the signed-off database
+                                    workload (signoff-4); top 70.60 mW of its
+                                    own, 100% of 132,615 pins annotated, with
+                                    each tile counted only by its Liberty
+                                    view (signoff-5); the whole partition at
+                                    about 188 mW, the top's figure plus four
+                                    times the tile's (an estimate)
 ==================================  ===========================================
 
 8 Hand-off views
@@ -400,9 +409,24 @@ The following figures rest on abstract or estimated models.
 The hand-off rules were run on the routed tile of tile-15, rebuilt from the
 repository (signoff-4). Every view of the tile was written and read back
 without a mismatch, and each of the three broken copies failed as it
-should. The top's views were last written from top-12, which predates the
-current placement of the top; the current top (top-19) has no routed
-database, so no hand-off of the top is given here.
+should. The top's views were written from the routed top-20 (signoff-5),
+not signed off, and read back without a mismatch; its worst slack in ns:
+
+=========  ======  ===========  ==========
+Corner     Mode    Setup        Hold
+=========  ======  ===========  ==========
+slow       func    -2.232       +0.033
+slow       shift   +6.227       +0.033
+typical    func    +1.162       -0.015
+typical    shift   +6.656       -0.015
+fast       func    +2.264       -0.034
+fast       shift   +6.880       -0.034
+=========  ======  ===========  ==========
+
+The top's slow ``func`` miss is the ACS loop, from the candidate select
+registers to the tile decision copies; the hold misses run from
+``scan_in[13]``, ``scan_in[22]`` and ``scan_in[23]`` into scan inputs of
+window registers and from ``u_lms`` into ``u_sram1``.
 
 The following table gives the tile's timing from its hand-off views (worst
 slack in ns).
@@ -426,14 +450,12 @@ outputs, whose budget is fixed against the pin in both modes.
 10.2 Not run
 ------------
 
-* Detailed routing of the current top to the end: top-19 was at 179
-  router violations after its twelfth pass when the session landed, so the
-  top has no routed database, GDS, final report or sign-off run.
-* The hand-off of the top, and of either level from a signed-off database.
-* Flat timing, and the clock skew and insertion over the hierarchy with
-  extracted parasitics, on a routed top; section 3 gives placement
-  estimates only.
-* Power and IR drop of the top on a current database; the tile's are
-  29.43 mW and 0.34% (signoff-4).
-* DRC and LVS of the hand-off layouts, which sign-off runs on the same GDS.
-* Every figure marked above as still to be measured.
+* Sign-off of either level: the tile's run is OPEN on setup, its outline
+  goal and the record (signoff-4); the top's checks ran in parts on the
+  build folder's database, and its LVS waits for the tile's own sign-off
+  (signoff-5). No ``make signoff`` has run from a clean checkout on the
+  current top, and no release has been made.
+* An ECO round on the top for its hold, slew and capacitance misses.
+* The top's sign-off DRC on the top-20 GDS, as far as signoff-5 records it.
+* DRC and LVS of the hand-off layouts apart from sign-off's runs on the
+  same GDS.

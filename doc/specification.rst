@@ -465,16 +465,24 @@ leaves. The
 limits are 0.6 ns of skew over all five partitions and 4.6 ns of insertion
 delay.
 
-As built, a balance after the tree (``flow/tcd_top/clock_balance.tcl``)
-delays each early gated branch of the top to the latest one and each tile
-pin to the top registers' mean arrival less the tile's own insertion, with
-``sg13g2_buf_2`` pads of about 0.10 ns: 321 pads, which bring the top's 238
-gated branches to within 0.17 ns of each other and the four tile pins to
-1.90 to 1.97 ns at slow (top-19). Timed over both netlists with the built
-trees and pin loads only, the registers of the top and the four tiles are
-clocked between 2.64 and 3.03 ns at slow, a spread of 0.39 ns and an
-insertion of 3.03 ns (top-19, placement estimate; the routed top is still
-to be measured).
+As built, the tree is made of ``sg13g2_buf_4`` and ``sg13g2_buf_8``
+(``CTS_BUF_LIST``). Left to choose, the tree builder took ``sg13g2_buf_16``
+for every clock and delay buffer, which filled the strip's top edge below
+tile 2's pin block to 97% of its rows and left the detailed router with
+faults there that it did not clear in 14 passes; with the smaller buffers
+that patch holds 88% and the top routes clean (top-20). A balance after the
+tree (``flow/tcd_top/clock_balance.tcl``) delays each early gated branch of
+the top to the latest one and each tile pin to the top registers' mean
+arrival less the tile's own insertion, with ``sg13g2_buf_2`` pads of about
+0.10 ns: 424 pads, which bring the top's 238 gated branches to within 0.17
+ns of each other and the four tile pins to 2.06 to 2.15 ns at slow, by the
+placement estimate of the tree's step (top-20). On the routed top with the
+tiles' and the top's SPEF, the registers of the top and the four tiles are
+clocked between 3.441 and 3.893 ns at slow, a spread of 0.451 ns and an
+insertion of 3.893 ns; at fast 0.182 ns and 1.664 ns (``make clock-skew``,
+signoff-5). Both are within the limits. The ACS loop's worst path still
+sees its capture clock 0.46 ns before its launch, most of it the 5% derate
+on the unshared tree (signoff-5).
 
 ``sample_valid`` arrives 2.9 ns after the mean register clock and is the
 enable of every clock gate. It runs to each tile's ``enable`` pin, which sits
