@@ -456,6 +456,7 @@ outputs, whose budget is fixed against the pin in both modes.
   (signoff-5). No ``make signoff`` has run from a clean checkout on the
   current top, and no release has been made.
 * An ECO round on the top for its hold, slew and capacitance misses.
-* The top's sign-off DRC on the top-20 GDS, as far as signoff-5 records it.
+* The sign-off command's density check: its DRC run on the top-20 GDS
+  passes but notes that density was not checked (signoff-5).
 * DRC and LVS of the hand-off layouts apart from sign-off's runs on the
   same GDS.

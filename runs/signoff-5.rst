@@ -85,7 +85,7 @@ rows are gone from ``signoff/pending``; the electrical misses of top-12 on
 the loop's long nets are gone, and what is left is at the SRAMs and scan
 ports.
 
-The DRC part: see the section at the end.
+The DRC part passed: see the section at the end.
 
 The shift constraints
 ---------------------
@@ -171,8 +171,24 @@ Not run
 
 - One ``make signoff`` from a clean checkout: the top's checks ran in parts
   on the build folder's database.
-- An ECO round on the top (hold buffers at the scan ports and the SRAM
-  input, buffers on the SRAM outputs and the ten unbuffered scan ports):
-  not started, since the sign-off DRC of this database was still running
-  and a round needs its own route, DRC and timing runs.
+- A sign-off run on an ECO round of the top: the round's trial is below
+  (or in its own record), but its database has had no DRC or timing run of
+  the sign-off command.
 - ``signoff run --release`` on the top.
+
+DRC
+---
+
+``signoff run signoff/tcd_top.toml -j 4 --only drc --out
+build/signoff/tcd_top.drc`` on the renamed database's GDS, 3,307 s:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 3307 s
+            fail pending/*: nothing fails under the pending row tcd_top:drc: remove the row
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+So the kit's deck finds nothing in the top's merged GDS, the tiles
+included; the SRAMs are the kit's black boxes, and density was not checked
+by the command. The ``tcd_top:drc`` row is gone from ``signoff/pending``.

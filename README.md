@@ -22,15 +22,15 @@ registers whose clocks cannot move without moving the port budgets
 (runs/tile-15.rst, runs/eco-1.rst, runs/tile-17.rst).
 
 The top (top-20) is routed clean and went through `signoff` in parts
-(runs/top-20.rst, runs/signoff-5.rst): routing, antennas, grid, macros,
+(runs/top-20.rst, runs/signoff-5.rst): DRC, routing, antennas, grid, macros,
 power (70.60 mW of its own at typical), IR drop, crossings, clocks,
 constraints, bench, coverage, mutants, gate simulation and equivalence
 pass. Open: setup -2.23 ns at slow on the ACS loop (8.0 ns of loop logic
 against the 6.70 ns that the period leaves), hold misses of up to 0.033 ns
 at fast from three scan inputs and into one SRAM, slew and capacitance at
-the SRAM pins and ten unbuffered scan ports, LVS and the level check, which
-wait for the tile's own sign-off, and the sign-off DRC, which had not
-finished when the session landed. Over the top and all four tiles the
+the SRAM pins and ten unbuffered scan ports, and LVS and the level check,
+which wait for the tile's own sign-off. The kit's DRC deck finds nothing in
+the top's merged GDS, the tiles included (density not checked). Over the top and all four tiles the
 routed clock tree gives 0.451 ns of skew and 3.893 ns of insertion at slow
 (0.182 and 1.664 ns at fast), and every one of the 24 scan chains shifts in
 simulation. The RTL is frozen at commit 9757f1e, with two later changes
