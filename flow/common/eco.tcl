@@ -74,7 +74,12 @@ append_env_var footprint MATCH_CELL_FOOTPRINT -match_cell_footprint 0
 # Setup is repaired with 50 ps to spare, for the sign-off parasitics at the
 # slow corner, which run above the flow's nominal extraction.
 set setup_margin 0.05
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$footprint -verbose
+# A round may leave setup alone (TCD_ECO_SKIP_SETUP = 1) where its misses
+# are the logic's depth, which resizing cannot mend, and the round is for
+# hold, slew and capacitance.
+if {![env_var_equals TCD_ECO_SKIP_SETUP 1]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$footprint -verbose
+}
 
 set setup_cells [dict create]
 foreach inst [$block getInsts] {
