@@ -83,6 +83,8 @@ top-20b    tcd_top   buf_16 tree routed, 12 threads    ..        ..        ..   
 top-20g    tcd_top   buf_4/buf_8 tree, global route    -1.67     -546.5    -0.02     0                      ..                ..                       top-20.rst
 top-20     tcd_top   buf_4/buf_8 tree, routed, final   -1.82     -576.9    ..        0                      0                 624,838 of own cells     top-20.rst
 signoff-5  tcd_top   sign-off parts on top-20          -2.23     -819.3    -0.033    0                      ..                624,838 (85.9%)          signoff-5.rst
+eco-2      tcd_top   ECO round on top-20, no setup     -2.23     -797.6    +0.025    ..                     0                 ..                       eco-2.rst
+                     repair (sign-off timing probe)
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,

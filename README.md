@@ -155,8 +155,10 @@ layers, chains). Each has a target that feeds it a bad input and must fail.
   Balancing the gated branches left the loop's worst path nearly unchanged.
 - Hold misses of up to 0.033 ns at fast remain at three scan inputs and one
   SRAM input, and slew and capacitance misses at the SRAM pins and ten scan
-  ports without a buffer; no ECO round has run on the top, and the ECO round
-  is not part of the sign-off chain (runs/eco-1.rst, runs/signoff-5.rst).
+  ports without a buffer (runs/signoff-5.rst). A repair round on the routed
+  top without setup repair cleared every hold miss and three of the ports,
+  but not the SRAM pins (runs/eco-2.rst); the round is not part of the
+  sign-off chain, so the signed figures are the base variant's.
 - The top's LVS waits for the tile: `signoff` checks a macro inside a level
   only once the macro has passed its own run.
 - The top's sign-off checks ran in parts on the build folder's database,
