@@ -171,9 +171,9 @@ Not run
 
 - One ``make signoff`` from a clean checkout: the top's checks ran in parts
   on the build folder's database.
-- A sign-off run on an ECO round of the top: the round's trial is below
-  (or in its own record), but its database has had no DRC or timing run of
-  the sign-off command.
+- A full sign-off run on an ECO round of the top: the round and a timing
+  probe of it are in ``runs/eco-2.rst``; its database has had no DRC, LVS,
+  equivalence or gate simulation run.
 - ``signoff run --release`` on the top.
 
 DRC
