@@ -158,3 +158,10 @@ routes clean in 1 h 29 min on eight threads where the ``sg13g2_buf_16`` tree
 was still at 176 violations after 14 passes and 3 h 17 min on twelve, at
 0.11 ns better WNS at global route and 0.16 ns more insertion. The loop's setup is no better for
 it (-2.23 ns at sign-off, ``runs/signoff-5.rst``).
+
+Not yet shown: that ``make top-final`` from an empty build folder repeats
+this database exactly. The tree's step ran here on three threads, as the
+committed flow now pins it; global routing on three and detailed routing
+on eight, where the committed flow takes twelve. The buf_16 tree's router
+passes were the same on six, eight and twelve threads, but the buf_4/buf_8
+tree's route has run on eight alone.
