@@ -106,13 +106,14 @@ floorplan-case: ci-flow
 # Sign-off of every level from a clean checkout
 # ============================================================================
 
-# Both levels go to GDS, then the sign-off command runs on each and the
-# project's own scripts run on the final databases. Every step runs even when
+# Both levels go to GDS, the top through its repair round (flow/eco.mk), then
+# the sign-off command runs on each and the project's own scripts run on the
+# final databases. Every step runs even when
 # an earlier verdict fails, and the summary lists each verdict; the target
 # fails if any of them did.
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing clock-skew scan-shift-tile scan-shift-top check-floorplan-final
 
-signoff: tile-final tile-views top-final
+signoff: tile-final tile-views top-eco
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step > build/$$step.log 2>&1 || failed="$$failed $$step"; \

@@ -75,6 +75,10 @@ $(TILE_RESULTS)/tcd_tile_slow.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 
 TOP_WORK    = $(TCD_BUILD)/tcd_top
 TOP_RESULTS = $(TOP_WORK)/$(RESULTS)/tcd_top/base
+# The database that sign-off judges, the project's scripts read and the
+# hand-off writes from: the top's repair round on its routed database
+# (flow/eco.mk), written as a variant of its own.
+TOP_SIGNED  = $(TOP_WORK)/$(RESULTS)/tcd_top/eco
 TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(TCD_ROOT)/flow/tcd_top/config.mk WORK_HOME=$(TOP_WORK) \
               TILE_VIEWS=$(TILE_RESULTS)
 
@@ -139,7 +143,7 @@ check-floorplan:
 check-floorplan-final:
 	CHECK_LEVEL=tile CHECK_STITCHED=1 CHECK_ODB=$(TILE_RESULTS)/6_final.odb \
 	  $(CHECK_RUN) $(TCD_ROOT)/scripts/check_floorplan.tcl
-	CHECK_LEVEL=top CHECK_ODB=$(TOP_RESULTS)/6_final.odb \
+	CHECK_LEVEL=top CHECK_ODB=$(TOP_SIGNED)/6_final.odb \
 	  $(CHECK_RUN) $(TCD_ROOT)/scripts/check_floorplan.tcl
 
 # A tile whose clock pin was moved to the north edge must fail the check. Any
@@ -172,7 +176,7 @@ early-top:
 # TILE_RUN name the top's and the tile's records, for example RUN=top-12
 # TILE_RUN=tile-10.
 TILE_REPORTS = $(TILE_WORK)/reports/ihp-sg13g2/tcd_tile/base
-TOP_REPORTS  = $(TOP_WORK)/reports/ihp-sg13g2/tcd_top/base
+TOP_REPORTS  = $(TOP_WORK)/reports/ihp-sg13g2/tcd_top/eco
 
 .PHONY: pictures
 

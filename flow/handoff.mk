@@ -8,7 +8,7 @@
 
 HANDOFF              ?= $(TCD_ROOT)/build/handoff
 HANDOFF_TILE_RESULTS ?= $(TILE_RESULTS)
-HANDOFF_TOP_RESULTS  ?= $(TOP_RESULTS)
+HANDOFF_TOP_RESULTS  ?= $(TOP_SIGNED)
 HANDOFF_CORNERS       = slow typ fast
 HANDOFF_MODES         = func shift
 
@@ -88,7 +88,7 @@ endef
 
 # The levels' flows run first unless other result folders are named
 HANDOFF_FLOW = $(if $(filter $(TILE_RESULTS),$(HANDOFF_TILE_RESULTS)),tile-final) \
-               $(if $(filter $(TOP_RESULTS),$(HANDOFF_TOP_RESULTS)),top-final)
+               $(if $(filter $(TOP_SIGNED),$(HANDOFF_TOP_RESULTS)),top-eco)
 
 handoff: $(HANDOFF_FLOW)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-tile handoff-top

@@ -20,15 +20,16 @@ HIER_UNANNOTATED_MAX ?= 5
 # Inputs
 # ============================================================================
 
-# The routed levels give their netlists, SPEF and DEF. An earlier stage, such as
+# The routed levels give their netlists, SPEF and DEF: the top's from its
+# repair round (TOP_SIGNED), the tile's from its routed database. An earlier stage, such as
 # HIER_STAGE=3_place, gives netlists written from its databases and no SPEF,
 # and every figure is then marked as a placement estimate.
 ifeq ($(HIER_STAGE),6_final)
-  HIER_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+  HIER_TOP_NETLIST  ?= $(TOP_SIGNED)/6_final.v
   HIER_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-  HIER_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+  HIER_TOP_SPEF     ?= $(TOP_SIGNED)/6_final.spef
   HIER_TILE_SPEF    ?= $(TILE_RESULTS)/6_final.spef
-  HIER_TOP_DEF      ?= $(TOP_RESULTS)/6_final.def
+  HIER_TOP_DEF      ?= $(TOP_SIGNED)/6_final.def
   HIER_TILE_DEF     ?= $(TILE_RESULTS)/6_final.def
   HIER_ESTIMATE      = 0
   HIER_NETLISTS      =

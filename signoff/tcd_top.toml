@@ -45,8 +45,8 @@ input_ns = [0.0, 0.0]
 
 [files]
 synth = "build/flow/tcd_top/results/ihp-sg13g2/tcd_top/base/1_2_yosys.v"
-odb   = "build/flow/tcd_top/results/ihp-sg13g2/tcd_top/base/6_final.odb"
-gds   = "build/flow/tcd_top/results/ihp-sg13g2/tcd_top/base/6_final.gds"
+odb   = "build/flow/tcd_top/results/ihp-sg13g2/tcd_top/eco/6_final.odb"
+gds   = "build/flow/tcd_top/results/ihp-sg13g2/tcd_top/eco/6_final.gds"
 
 # ============================================================================
 # Macros

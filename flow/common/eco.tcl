@@ -28,6 +28,22 @@ proc report_eco_timing {stage} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Cells and net pins as routed
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  return [lsort [concat [lmap iterm [$net getITerms] { $iterm getName }] [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} continue
+  dict set routed_pins [$net getName] [net_pins $net]
+}
+
 # The resizer estimates each net that it changes from global routing. The
 # estimate comes first, so that it sets the resizer's source, and the
 # parasitics that the flow's final report extracted then replace it on
@@ -45,23 +61,22 @@ report_eco_timing before
 # Repair
 # ============================================================================
 
-# Cells and net pins as routed
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-  return [lsort [concat [lmap iterm [$net getITerms] { $iterm getName }] [lmap bterm [$net getBTerms] { $bterm getName }]]]
-}
-
-set routed_pins [dict create]
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL"} continue
-  dict set routed_pins [$net getName] [net_pins $net]
-}
-
 global_route -start_incremental
+
+# Buffers at named pins and ports that the resizer leaves alone, chosen on
+# the extracted parasitics. They are made in the database, which leaves the
+# edited nets' parasitics invalid; the resizer refuses to start so
+# (EST-0104), and an estimate from global routing does not clear it, since
+# the new nets have no route yet. The round's resizer then estimates from
+# placement, and the extracted parasitics are read again over it; on the
+# nets that lost loads to a buffer they still describe the old wires, which
+# overstates them until the round's own extraction.
+if {[env_var_equals TCD_ECO_BUFFERS 1]} {
+  source $::env(TCD_ECO_BUFFERS_SCRIPT)
+  estimate_parasitics -placement
+  read_spef $::env(TCD_ECO_SOURCE)/6_final.spef
+  report_eco_timing buffer
+}
 
 repair_design_helper
 
@@ -227,11 +242,15 @@ foreach {variable option has_value} {
 
 detailed_route {*}$route_args
 
-# Rerouted long nets can break the antenna rule again
+# Rerouted long nets can break the antenna rule again. The diodes' nets are
+# routed again globally, where the detailed wires count as blockages as
+# above, so congestion is allowed here too; without it the global router
+# marked the guides congested and the detailed router refused them
+# (DRT-0352, 5 diodes on 5 nets).
 if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set round 0
   while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr round
   }

@@ -6,7 +6,7 @@ SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SCAN_WORK ?= $(SCAN_ROOT)/build/tb/scan
 
 SCAN_TILE_NETLIST ?= $(SCAN_ROOT)/build/flow/tcd_tile/results/ihp-sg13g2/tcd_tile/base/6_final.v
-SCAN_TOP_NETLIST  ?= $(SCAN_ROOT)/build/flow/tcd_top/results/ihp-sg13g2/tcd_top/base/6_final.v
+SCAN_TOP_NETLIST  ?= $(SCAN_ROOT)/build/flow/tcd_top/results/ihp-sg13g2/tcd_top/eco/6_final.v
 SCAN_CASE_NETLIST ?= $(SCAN_TILE_NETLIST)
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-case
