@@ -108,24 +108,49 @@ floorplan-case: ci-flow
 
 # Both levels go to GDS, the top through its repair round (flow/eco.mk), then
 # the sign-off command runs on each and the project's own scripts run on the
-# final databases. Every step runs even when
-# an earlier verdict fails, and the summary lists each verdict; the target
-# fails if any of them did.
-SIGNOFF_STEPS = signoff-tile signoff-top flat-timing clock-skew scan-shift-tile scan-shift-top check-floorplan-final
+# final databases. The tile's sign-off run comes first, since the top's LVS
+# takes the tile as clean only from a run in which DRC and LVS passed on the
+# same GDS; the top's run and the scripts then run side by side, but the
+# flat timing and the clock skew one after the other (joined by +), since
+# both write the corner's scaled SPEF in build/hierarchy. Every step runs
+# even when an earlier verdict fails, and the summary lists each verdict;
+# the target fails if any of them did.
+SIGNOFF_FIRST  = signoff-tile
+SIGNOFF_GROUPS = signoff-top flat-timing+clock-skew scan-shift-tile scan-shift-top check-floorplan-final
+SIGNOFF_CORES ?= 8
 
 signoff: tile-final tile-views top-eco
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step > build/$$step.log 2>&1 || failed="$$failed $$step"; \
+	for step in $$(echo $(SIGNOFF_GROUPS) | tr + ' '); do rm -f build/$$step.rc; done; \
+	$(MAKE) --no-print-directory $(SIGNOFF_FIRST) > build/$(SIGNOFF_FIRST).log 2>&1 || failed=" $(SIGNOFF_FIRST)"; \
+	echo "$(SIGNOFF_FIRST): $$(tail -n 1 build/$(SIGNOFF_FIRST).log)"; \
+	for group in $(SIGNOFF_GROUPS); do \
+	  ( for step in $$(echo $$group | tr + ' '); do \
+	      $(MAKE) --no-print-directory $$step > build/$$step.log 2>&1; echo $$? > build/$$step.rc; \
+	    done ) & \
+	done; \
+	wait; \
+	for step in $$(echo $(SIGNOFF_GROUPS) | tr + ' '); do \
+	  [ "$$(cat build/$$step.rc 2>/dev/null)" = 0 ] || failed="$$failed $$step"; \
 	  echo "$$step: $$(tail -n 1 build/$$step.log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 signoff-tile:
-	$(SIGNOFF) run signoff/tcd_tile.toml --out build/signoff/tcd_tile
+	$(SIGNOFF) run signoff/tcd_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/tcd_tile
 
 signoff-top:
-	$(SIGNOFF) run signoff/tcd_top.toml --out build/signoff/tcd_top
+	$(SIGNOFF) run signoff/tcd_top.toml -j $(SIGNOFF_CORES) --out build/signoff/tcd_top
+
+# The release bars on each level, after make signoff on the same checkout
+.PHONY: release release-tile release-top
+release: release-tile release-top
+
+release-tile:
+	$(SIGNOFF) run signoff/tcd_tile.toml --release -j $(SIGNOFF_CORES) --out build/signoff/tcd_tile.release
+
+release-top:
+	$(SIGNOFF) run signoff/tcd_top.toml --release -j $(SIGNOFF_CORES) --out build/signoff/tcd_top.release
 
 clean:
 	rm -rf build/*

@@ -139,12 +139,16 @@ check-floorplan:
 	CHECK_LEVEL=top CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
 	  $(CHECK_RUN) $(TCD_ROOT)/scripts/check_floorplan.tcl
 
-# The same targets on the final databases
+# The same targets on the final databases. Both levels are checked even when
+# the first fails, and the target fails if either did.
 check-floorplan-final:
+	@failed=""; \
 	CHECK_LEVEL=tile CHECK_STITCHED=1 CHECK_ODB=$(TILE_RESULTS)/6_final.odb \
-	  $(CHECK_RUN) $(TCD_ROOT)/scripts/check_floorplan.tcl
+	  $(CHECK_RUN) $(TCD_ROOT)/scripts/check_floorplan.tcl || failed="$$failed tile"; \
 	CHECK_LEVEL=top CHECK_ODB=$(TOP_SIGNED)/6_final.odb \
-	  $(CHECK_RUN) $(TCD_ROOT)/scripts/check_floorplan.tcl
+	  $(CHECK_RUN) $(TCD_ROOT)/scripts/check_floorplan.tcl || failed="$$failed top"; \
+	if [ -n "$$failed" ]; then echo "check-floorplan-final: failed on$$failed"; exit 1; fi; \
+	echo "check-floorplan-final: PASS"
 
 # A tile whose clock pin was moved to the north edge must fail the check. Any
 # placed tile serves, the one of ci-flow too.
