@@ -114,21 +114,23 @@ over the top and the four tiles to 0.6 ns (the specification, section 7). The
 chip balances the canceller's and the PCS's trees to that insertion delay,
 so that the port budgets of section 4 hold at both boundaries.
 
-The following table gives the measured insertion delay, on the routed
-top-20 with its tiles (not signed off; signoff-5).
+The following table gives the measured insertion delay, on the top's
+repair round on the routed top-20 (eco-3), with its tiles (not signed off;
+signoff-6). The round left the clock nets as routed.
 
 ====================================  ===========================================
 Figure                                Value
 ====================================  ===========================================
-insertion delay of ``clk``, pin to    latest register 3.893 ns at slow, 1.664 ns
+insertion delay of ``clk``, pin to    latest register 3.890 ns at slow, 1.667 ns
 registers of the top and the tiles    at fast (``make clock-skew``, both
                                       netlists with their SPEF)
-register clock spread over the top    0.451 ns at slow, 0.182 ns at fast (same
+register clock spread over the top    0.450 ns at slow, 0.181 ns at fast (same
 and the tiles                         run); earliest register in ``u_tile0``
-mean clock arrival at the top's       3.687 ns at slow, 2.289 ns at typical,
-registers, ``clk``                    1.525 ns at fast (sign-off timing run)
-mean clock arrival, ``ring_clk``      1.287 ns at slow, 0.783 ns at typical,
-                                      0.501 ns at fast (same run)
+mean clock arrival at the top's       3.688 ns at slow, 2.292 ns at typical,
+registers, ``clk``                    1.529 ns at fast (sign-off run,
+                                      signoff-6)
+mean clock arrival, ``ring_clk``      1.291 ns at slow, 0.786 ns at typical,
+                                      0.502 ns at fast (same run)
 SRAM clock pins                       3.50 to 3.66 ns at slow, inside the
                                       registers' spread
 ====================================  ===========================================
@@ -251,9 +253,10 @@ goes from the later ``clk`` tree to the earlier ``ring_clk`` tree, which is
 safe for hold. ``scan_out[23]`` is driven by a ``ring_clk`` flop. In ``func``
 both ``test_mode`` and ``scan_en`` must be held low.
 
-The chain lengths above are those of the routed top-20 and its tiles:
-``make scan-shift-top`` traced and shifted all 24 chains in simulation of
-the final netlists, 6,828 flops, 276 to 286 long (signoff-5). Chain 23
+The chain lengths above are those of the top's repair round (eco-3) and its
+tiles: ``make scan-shift-top`` traced and shifted all 24 chains in
+simulation of the final netlists, 6,828 flops, 276 to 286 long (signoff-6);
+the round put a buffer at eleven of the scan ports. Chain 23
 holds 276 flops and ends on ``u_ring.segment[9]``.
 
 7 Power
@@ -289,14 +292,14 @@ so far.
 ==================================  ===========================================
 Figure                              Value
 ==================================  ===========================================
-static IR drop                      tile 0.34% on VDD (signoff-4); top 0.235%
-                                    on VDD and 0.132% on VSS (signoff-5)
+static IR drop                      tile 0.34% on VDD (signoff-4); top 0.234%
+                                    on VDD and 0.128% on VSS (signoff-6)
 power at the workload of sign-off   tile 29.43 mW at typical, every pin's
                                     activity from the bench's sustained
-                                    workload (signoff-4); top 70.60 mW of its
-                                    own, 100% of 132,615 pins annotated, with
+                                    workload (signoff-4); top 70.68 mW of its
+                                    own, 100% of 132,836 pins annotated, with
                                     each tile counted only by its Liberty
-                                    view (signoff-5); the whole partition at
+                                    view (signoff-6); the whole partition at
                                     about 188 mW, the top's figure plus four
                                     times the tile's (an estimate)
 ==================================  ===========================================
@@ -409,24 +412,26 @@ The following figures rest on abstract or estimated models.
 The hand-off rules were run on the routed tile of tile-15, rebuilt from the
 repository (signoff-4). Every view of the tile was written and read back
 without a mismatch, and each of the three broken copies failed as it
-should. The top's views were written from the routed top-20 (signoff-5),
-not signed off, and read back without a mismatch; its worst slack in ns:
+should. The top's views were written from the top's repair round on the
+routed top-20 (eco-3, the database that ``make signoff`` judges; not signed
+off, signoff-6) and read back without a mismatch; its worst slack in ns:
 
 =========  ======  ===========  ==========
 Corner     Mode    Setup        Hold
 =========  ======  ===========  ==========
-slow       func    -2.232       +0.033
-slow       shift   +6.227       +0.033
-typical    func    +1.162       -0.015
-typical    shift   +6.656       -0.015
-fast       func    +2.264       -0.034
-fast       shift   +6.880       -0.034
+slow       func    -2.228       +0.108
+slow       shift   +6.231       +0.108
+typical    func    +1.159       +0.060
+typical    shift   +6.663       +0.060
+fast       func    +2.262       +0.029
+fast       shift   +6.884       +0.029
 =========  ======  ===========  ==========
 
 The top's slow ``func`` miss is the ACS loop, from the candidate select
-registers to the tile decision copies; the hold misses run from
-``scan_in[13]``, ``scan_in[22]`` and ``scan_in[23]`` into scan inputs of
-window registers and from ``u_lms`` into ``u_sram1``.
+registers to the tile decision copies (827 endpoints, -799.3 ns in all).
+The hold misses that the views of top-20 showed (from ``scan_in[13]``,
+``scan_in[22]`` and ``scan_in[23]``, and from ``u_lms`` into ``u_sram1``)
+were mended by the repair round.
 
 The following table gives the tile's timing from its hand-off views (worst
 slack in ns).
@@ -451,11 +456,9 @@ outputs, whose budget is fixed against the pin in both modes.
 ------------
 
 * Sign-off of either level: the tile's run is OPEN on setup, its outline
-  goal and the record (signoff-4); the top's checks ran in parts on the
-  build folder's database, and its LVS waits for the tile's own sign-off
-  (signoff-5). No ``make signoff`` has run from a clean checkout on the
-  current top, and no release has been made.
-* An ECO round on the top for its hold, slew and capacitance misses.
+  goal and the record (signoff-4); the top's run is OPEN on setup, on the
+  level check, which waits for the tile's own sign-off, and on the record
+  (signoff-6).
 * The sign-off command's density check: its DRC run on the top-20 GDS
   passes but notes that density was not checked (signoff-5).
 * DRC and LVS of the hand-off layouts apart from sign-off's runs on the

@@ -85,6 +85,9 @@ top-20     tcd_top   buf_4/buf_8 tree, routed, final   -1.82     -576.9    ..   
 signoff-5  tcd_top   sign-off parts on top-20          -2.23     -819.3    -0.033    0                      ..                624,838 (85.9%)          signoff-5.rst
 eco-2      tcd_top   ECO round on top-20, no setup     -2.23     -797.6    +0.025    ..                     0                 ..                       eco-2.rst
                      repair (sign-off timing probe)
+eco-3      tcd_top   ECO round with buffers at SRAM    -1.82     -562.4    +0.045    ..                     0                 ..                       eco-3.rst
+                     pins and bare ports (flow)
+signoff-6  tcd_top   whole sign-off run on eco-3       -2.23     -795.7    +0.029    0                      ..                626,376 (85.9%)          signoff-6.rst
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
@@ -95,7 +98,10 @@ of their levels in ``flat-1.rst``. ``top-13_place.png`` and ``top-14_place.png``
 show the ACS loop's registers drawn to the middle. The second full sign-off
 runs are in ``signoff-2.rst``, and the tile runs on both outlines in
 ``signoff-3.rst``. The routed top-20's sign-off parts, flat timing, clock
-skew, scan shift and hand-off views are in ``signoff-5.rst``.
+skew, scan shift and hand-off views are in ``signoff-5.rst``. The top's
+repair round (``eco-3.rst``, picture ``eco-3_final.png``) is the database
+that ``make signoff`` judges; its whole sign-off run, flat timing, clock
+skew, scan shift and hand-off views are in ``signoff-6.rst``.
 
 2 Function runs
 ===============

@@ -21,18 +21,20 @@ limits them is the depth of the partial tail's multiply and add between
 registers whose clocks cannot move without moving the port budgets
 (runs/tile-15.rst, runs/eco-1.rst, runs/tile-17.rst).
 
-The top (top-20) is routed clean and went through `signoff` in parts
-(runs/top-20.rst, runs/signoff-5.rst): DRC, routing, antennas, grid, macros,
-power (70.60 mW of its own at typical), IR drop, crossings, clocks,
-constraints, bench, coverage, mutants, gate simulation and equivalence
-pass. Open: setup -2.23 ns at slow on the ACS loop (8.0 ns of loop logic
-against the 6.70 ns that the period leaves), hold misses of up to 0.033 ns
-at fast from three scan inputs and into one SRAM, slew and capacitance at
-the SRAM pins and ten unbuffered scan ports, and LVS and the level check,
-which wait for the tile's own sign-off. The kit's DRC deck finds nothing in
-the top's merged GDS, the tiles included (density not checked). Over the top and all four tiles the
-routed clock tree gives 0.451 ns of skew and 3.893 ns of insertion at slow
-(0.182 and 1.664 ns at fast), and every one of the 24 scan chains shifts in
+The top (top-20) is routed clean, and its repair round (eco-3), which
+`make signoff` builds on it, went through one whole run of `signoff`
+(runs/eco-3.rst, runs/signoff-6.rst): every check passes but setup, the
+level check and the record. Setup misses by 2.23 ns at slow on the ACS loop
+(8.0 ns of loop logic against the 6.70 ns that the period leaves); the
+level check waits for the tile's own sign-off. Hold is met at every corner
+in both modes (+0.029 ns at fast), slew and capacitance meet their limits
+at the SRAM pins, every port has a buffer, LVS passes with the tile taken
+from its own clean DRC and LVS run, and the kit's DRC deck finds nothing in
+the merged GDS, the tiles included (density not checked). Over the top and
+all four tiles the routed clock tree gives 0.450 ns of skew and 3.890 ns of
+insertion at slow (0.181 and 1.667 ns at fast); flat timing of the whole
+hierarchy meets hold at both corners and misses setup (-2.228 ns, -0.725 ns
+across a tile boundary); every one of the 24 scan chains shifts in
 simulation. The RTL is frozen at commit 9757f1e, with two later changes
 for failing tests (runs/rtl-changes.rst), and the die outline is locked
 (section 6 of the specification).
@@ -42,30 +44,31 @@ checkout on the current top, the tile's run under the release bars fails on
 its three open items (setup, outline goal, record; runs/signoff-4.rst), and
 the top has the open items above.
 
-![Routed top (top-20): four tiles in a row along the north, the strip with its four SRAMs along the south](runs/top-20_final.png)
+![Routed top after its repair round (eco-3, on top-20): four tiles in a row along the north, the strip with its four SRAMs along the south](runs/eco-3_final.png)
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-latest measured figure, with the run that made it. Runs are recorded in
-[runs/](runs/index.rst).
+latest measured figure, with the run that made it: the top's figures come
+from signoff-6, the whole sign-off run on the top's repair round, the
+tile's from signoff-4. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Latency, sample port to decision port | at most 20 enabled cycles | 19 | bench, every run (signoff-4) |
 | Throughput | 1 symbol per enabled cycle | 1.000 | bench `+case=workload` (signoff-4) |
-| Decisions bit-exact to the reference model | every decision | every decision of the case runs, on RTL and on the final netlists of the tile and the top | bench, gatesim (signoff-4, signoff-5) |
+| Decisions bit-exact to the reference model | every decision | every decision of the case runs, on RTL and on the final netlists of the tile and the top | bench, gatesim (signoff-4, signoff-6) |
 | Setup at slow corner, tile | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.10 ns at placement; -0.70 ns inside and -0.50 ns at the output budget at sign-off | tile-15, signoff-4 |
-| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop) | top-19, top-20, signoff-5 |
-| Hold at slow and fast corners | met | tile +0.051 ns; top +0.034 ns at slow, -0.033 ns at fast and -0.014 ns at typical in both modes (scan inputs, one SRAM input) | signoff-4, signoff-5 |
+| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop) | top-19, top-20, signoff-6 |
+| Hold at slow and fast corners | met | tile +0.051 ns; top +0.108 ns at slow, +0.060 ns at typical, +0.029 ns at fast, in both modes | signoff-4, signoff-6 |
 | Tile utilization | 58% at start | 50.6% at start on a 537.60 x 861.84 um tile; 58% did not route on Metal2 to Metal4 | tile-15, tile-16 |
 | Tile outline | at most 427,000 um2 | 463,325 um2 | signoff-4 |
-| Die outline | at most 3,195,000 um2, 1.59 to 1.61 | 2,259.84 x 1,413.72 um (3,194,781 um2), 1.5985 | signoff-5 |
-| Scan chains | at most 300 flops, balanced within 10% | 24 chains of 276 to 286 flops (3.5% apart) through the routed top and its tiles, each shifted in simulation; chain 23 ends on `u_ring.segment[9]` | signoff-5 (`make scan-shift-top`) |
-| Clock insertion | 4.6 ns | 3.893 ns at slow, 1.664 ns at fast, over the top and all four tiles, routed, with SPEF | signoff-5 (`make clock-skew`) |
-| Clock skew over all five partitions | 0.6 ns | 0.451 ns at slow, 0.182 ns at fast, same run | signoff-5 |
-| Static IR drop | 1.5% tile, 1.5% top | tile 0.34%; top 0.235% on VDD, 0.132% on VSS | signoff-4, signoff-5 |
-| Power | sustained workload, typical | tile 29.43 mW, 100% of pins annotated; top's own 70.60 mW, 100% of 132,615 pins annotated, with the tiles counted only by their Liberty views (four tiles at the tile's own figure would add about 118 mW, an estimate) | signoff-4, signoff-5 |
+| Die outline | at most 3,195,000 um2, 1.59 to 1.61 | 2,259.84 x 1,413.72 um (3,194,781 um2), 1.5985 | signoff-6 |
+| Scan chains | at most 300 flops, balanced within 10% | 24 chains of 276 to 286 flops (3.5% apart) through the routed top and its tiles, each shifted in simulation; chain 23 ends on `u_ring.segment[9]` | signoff-6 (`make scan-shift-top`) |
+| Clock insertion | 4.6 ns | 3.890 ns at slow, 1.667 ns at fast, over the top and all four tiles, routed, with SPEF | signoff-6 (`make clock-skew`) |
+| Clock skew over all five partitions | 0.6 ns | 0.450 ns at slow, 0.181 ns at fast, same run | signoff-6 |
+| Static IR drop | 1.5% tile, 1.5% top | tile 0.34%; top 0.234% on VDD, 0.128% on VSS | signoff-4, signoff-6 |
+| Power | sustained workload, typical | tile 29.43 mW, 100% of pins annotated; top's own 70.68 mW, 100% of 132,836 pins annotated, with the tiles counted only by their Liberty views (four tiles at the tile's own figure would add about 118 mW, an estimate) | signoff-4, signoff-6 |
 | Coverage | 90% of lines and branches | top 97.9% lines, 96.8% branches; tile 100% | CI coverage runs (runs/mutants.rst, section 3) |
 | Mutants | 85% of 30, 70% of 20 control | top 100% (30 of 30), 100%; tile 93.3% (28 of 30, both survivors proved equivalent), 100% | runs/mutants.rst, section 4 |
 
@@ -94,8 +97,11 @@ on each and the project's own scripts: flat timing, clock skew and insertion,
 scan shift simulation and the floorplan check), `make handoff` (GDS, LEF,
 Liberty per corner, netlist, SPEF per corner, SDC per mode and timing
 reports; `make handoff-case` shows each read-back failing on a broken
-copy), `make tile-eco` and `make top-eco` (a repair round on a routed level,
-not yet part of the sign-off chain, runs/eco-1.rst), `make cases`
+copy), `make tile-eco` and `make top-eco` (a repair round on a routed
+level; the top's, which also buffers long SRAM pin nets and bare ports, is
+the database that `make signoff`, the project's scripts and the hand-off
+read; runs/eco-3.rst), `make release` (the release bars on both levels,
+after `make signoff`), `make cases`
 (regenerate the bench cases from the model) and `make model-check` (model
 self-checks; the committed cases must equal a fresh generation).
 
@@ -130,39 +136,40 @@ layers, chains). Each has a target that feeds it a bad input and must fail.
   the partial tail is short on both sides (-0.70 ns in, -0.28 ns out), and
   clocking the active coefficients earlier gained 0.12 ns inside but lost
   0.08 ns at `cand_metric_b` (runs/tile-17.rst, not kept). The port budgets
-  were not moved: the flat timing of the routed hierarchy misses by 0.84 ns
+  were not moved: the flat timing of the routed hierarchy misses by 0.725 ns
   across the tile boundary itself, from a tile decision copy into tile 3's
   partial tail, so neither side of that crossing has slack to give
-  (runs/signoff-5.rst).
+  (runs/signoff-6.rst).
 - The tile starts at 50.6%, not the specification's 58%, and its outline
   misses the 427,000 um2 limit. At 58% global routing on Metal2 to Metal4
   did not converge in five placements and layer settings, and routing on
   Metal5 breaks the routing layers (runs/tile-16.rst). CI's floorplan check
   holds the tile to its own 51% outline; the final check holds it to 58% and
   fails.
-- The ECO round on a routed level clears slew misses and routes clean, but
-  gains nothing on setup, so the sign-off chain does not use it
-  (runs/eco-1.rst).
+- The repair round gains nothing on setup: on the tile it cleared slew
+  misses only (runs/eco-1.rst), and the top's round leaves setup alone,
+  since its misses are the ACS loop's depth (runs/eco-3.rst).
+- The top's repair round estimates the nets that it edits from placement,
+  and reads the extracted parasitics of the routed top over that, which
+  still describe the old wires of the nets that lost loads to its buffers;
+  the round's own extraction then replaces them (runs/eco-3.rst).
 - The top's second global placement reverts at an overflow of 0.16 after a
   divergence warning that follows its timing round; run without the revert
   it stops with GPL-0307 (runs/top-18.rst). A converged variant places
   0.4 ns worse.
-- The ACS loop misses setup at the top: -2.23 ns at sign-off on top-20
-  (runs/signoff-5.rst). Its 8.0 ns of logic from the candidate registers to
-  the tile decision copies exceed the 6.70 ns that the period leaves after
-  uncertainty and setup time, and the capture clock comes 0.46 ns before the
-  launch, most of it the 5% derate on about 3.3 ns of unshared tree.
-  Balancing the gated branches left the loop's worst path nearly unchanged.
-- Hold misses of up to 0.033 ns at fast remain at three scan inputs and one
-  SRAM input, and slew and capacitance misses at the SRAM pins and ten scan
-  ports without a buffer (runs/signoff-5.rst). A repair round on the routed
-  top without setup repair cleared every hold miss and three of the ports,
-  but not the SRAM pins (runs/eco-2.rst); the round is not part of the
-  sign-off chain, so the signed figures are the base variant's.
-- The top's LVS waits for the tile: `signoff` checks a macro inside a level
-  only once the macro has passed its own run.
-- The top's sign-off checks ran in parts on the build folder's database,
-  not as one `make signoff` from a clean checkout (runs/signoff-5.rst).
+- The ACS loop misses setup at the top: -2.23 ns at sign-off on the top's
+  repair round (runs/signoff-6.rst). Its 8.0 ns of logic from the candidate
+  registers to the tile decision copies exceed the 6.70 ns that the period
+  leaves after uncertainty and setup time, and the capture clock comes
+  0.46 ns before the launch, most of it the 5% derate on about 3.3 ns of
+  unshared tree. Balancing the gated branches left the loop's worst path
+  nearly unchanged.
+- The flat timing of the routed hierarchy misses by 0.725 ns across the
+  tile boundary, from a tile decision copy into tile 3's partial tail, and
+  by 0.457 ns from `sample_valid` to tile 1's farthest clock gate
+  (runs/signoff-6.rst).
+- The top's level check waits for the tile: `signoff` passes a level only
+  once every hardened block in it has passed a whole run of its own.
 - The top's detailed route took 1 h 45 min on eight threads with the
   buf_4/buf_8 tree, after about two hours of rebuild to global route; its
   remaining faults in the late passes lay along the strip's top edge below
