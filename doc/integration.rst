@@ -299,9 +299,11 @@ power at the workload of sign-off   tile 29.43 mW at typical, every pin's
                                     workload (signoff-4); top 70.68 mW of its
                                     own, 100% of 132,836 pins annotated, with
                                     each tile counted only by its Liberty
-                                    view (signoff-6); the whole partition at
-                                    about 188 mW, the top's figure plus four
-                                    times the tile's (an estimate)
+                                    view (signoff-6); the whole partition
+                                    188.4 mW under the release bars, which
+                                    count each tile at its own run's
+                                    29.43 mW, from the tile's bench, not the
+                                    top's workload (release-1.0)
 ==================================  ===========================================
 
 8 Hand-off views
@@ -452,14 +454,19 @@ partial tail register inside the tile (``u_coeff.u_active`` to
 ``u_tail.u_partial_tail``). The worst in ``shift`` are the candidate
 outputs, whose budget is fixed against the pin in both modes.
 
+The release (release-1.0, commit 479ca2a) rebuilt both levels from an
+empty build folder; the rebuild equals the databases above line for line,
+and ``make handoff-tile handoff-top`` wrote and read back every view of
+both levels from it with the same timing figures.
+
 10.2 Not run
 ------------
 
 * Sign-off of either level: the tile's run is OPEN on setup, its outline
-  goal and the record (signoff-4); the top's run is OPEN on setup, on the
-  level check, which waits for the tile's own sign-off, and on the record
-  (signoff-6).
-* The sign-off command's density check: its DRC run on the top-20 GDS
-  passes but notes that density was not checked (signoff-5).
+  goal and the record (signoff-4, release-1.0); the top's run is OPEN on
+  setup, on the level check, which waits for the tile's own sign-off, and
+  on the record (signoff-6, release-1.0). Both fail the release bars.
+* The sign-off command's density check: its DRC run on the top's GDS
+  passes but notes that density was not checked (signoff-5, signoff-6).
 * DRC and LVS of the hand-off layouts apart from sign-off's runs on the
   same GDS.

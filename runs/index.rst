@@ -88,6 +88,8 @@ eco-2      tcd_top   ECO round on top-20, no setup     -2.23     -797.6    +0.02
 eco-3      tcd_top   ECO round with buffers at SRAM    -1.82     -562.4    +0.045    ..                     0                 ..                       eco-3.rst
                      pins and bare ports (flow)
 signoff-6  tcd_top   whole sign-off run on eco-3       -2.23     -795.7    +0.029    0                      ..                626,376 (85.9%)          signoff-6.rst
+rel-1.0    both      make signoff from an empty        -2.23     -795.7    +0.029    0                      0                 626,376 (85.9%)          release-1.0.rst
+                     build folder, release bars
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
@@ -101,7 +103,10 @@ runs are in ``signoff-2.rst``, and the tile runs on both outlines in
 skew, scan shift and hand-off views are in ``signoff-5.rst``. The top's
 repair round (``eco-3.rst``, picture ``eco-3_final.png``) is the database
 that ``make signoff`` judges; its whole sign-off run, flat timing, clock
-skew, scan shift and hand-off views are in ``signoff-6.rst``.
+skew, scan shift and hand-off views are in ``signoff-6.rst``. Release 1.0
+(``release-1.0.rst``) rebuilt both levels from an empty build folder, ran
+``make signoff`` and the release bars; both levels fail them on their open
+items.
 
 2 Function runs
 ===============

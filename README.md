@@ -39,19 +39,28 @@ simulation. The RTL is frozen at commit 9757f1e, with two later changes
 for failing tests (runs/rtl-changes.rst), and the die outline is locked
 (section 6 of the specification).
 
-**Release 1.0 has not been made.** No `make signoff` has run from a clean
-checkout on the current top, the tile's run under the release bars fails on
-its three open items (setup, outline goal, record; runs/signoff-4.rst), and
-the top has the open items above.
+**Release 1.0: commit 479ca2a, not signed off.** `make signoff` ran from a
+clean checkout of that commit with a build folder that started empty
+(runs/release-1.0.rst). Both levels were built from the repository, and
+the rebuild repeats the recorded databases exactly (tile-15, top-20 and
+its repair round eco-3). The tile's sign-off run is OPEN on setup, its
+outline goal and the record; the top's on setup, the level check and the
+record; the flat timing misses setup, and the floorplan check fails on the
+tile's utilization. Under the release bars (`make release`) both levels
+fail on those open items. The hand-off views (`make handoff`) of the
+release are written from that build.
 
 ![Routed top after its repair round (eco-3, on top-20): four tiles in a row along the north, the strip with its four SRAMs along the south](runs/eco-3_final.png)
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-latest measured figure, with the run that made it: the top's figures come
-from signoff-6, the whole sign-off run on the top's repair round, the
-tile's from signoff-4. Runs are recorded in [runs/](runs/index.rst).
+latest measured figure, with the run that made it. The release run
+(release-1.0, commit 479ca2a: `make signoff` from a clean checkout and an
+empty build folder, then `make release`) gave the same figures as the runs
+named below: the top's as signoff-6, the whole sign-off run on the top's
+repair round, and the tile's as signoff-4. Runs are recorded in
+[runs/](runs/index.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,7 +77,7 @@ tile's from signoff-4. Runs are recorded in [runs/](runs/index.rst).
 | Clock insertion | 4.6 ns | 3.890 ns at slow, 1.667 ns at fast, over the top and all four tiles, routed, with SPEF | signoff-6 (`make clock-skew`) |
 | Clock skew over all five partitions | 0.6 ns | 0.450 ns at slow, 0.181 ns at fast, same run | signoff-6 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.34%; top 0.234% on VDD, 0.128% on VSS | signoff-4, signoff-6 |
-| Power | sustained workload, typical | tile 29.43 mW, 100% of pins annotated; top's own 70.68 mW, 100% of 132,836 pins annotated, with the tiles counted only by their Liberty views (four tiles at the tile's own figure would add about 118 mW, an estimate) | signoff-4, signoff-6 |
+| Power | sustained workload, typical | tile 29.43 mW, 100% of pins annotated; top's own 70.68 mW, 100% of 132,836 pins annotated; the whole partition 188.4 mW under the release bars, which count each tile at its own run's 29.43 mW (the tiles' activity is their own bench's, not the top's workload) | signoff-4, signoff-6, release-1.0 |
 | Coverage | 90% of lines and branches | top 97.9% lines, 96.8% branches; tile 100% | CI coverage runs (runs/mutants.rst, section 3) |
 | Mutants | 85% of 30, 70% of 20 control | top 100% (30 of 30), 100%; tile 93.3% (28 of 30, both survivors proved equivalent), 100% | runs/mutants.rst, section 4 |
 
@@ -184,5 +193,5 @@ layers, chains). Each has a target that feeds it a bad input and must fail.
   `window` case; a change to that case can lose it (runs/mutants.rst).
 - In shift mode every SRAM is clocked, with its enables taken from
   shifting registers. This is harmless to function but costs shift power.
-- Release 1.0 has not been made: no `make signoff` has completed from a
-  clean checkout on the current top, and both levels have open items.
+- Release 1.0 is not signed off: both levels fail the release bars on their
+  open items (runs/release-1.0.rst).
