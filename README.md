@@ -195,3 +195,9 @@ layers, chains). Each has a target that feeds it a bad input and must fail.
   shifting registers. This is harmless to function but costs shift power.
 - Release 1.0 is not signed off: both levels fail the release bars on their
   open items (runs/release-1.0.rst).
+- The flow's own make follows file dates, not contents: each `make
+  signoff` merges each level's GDS again, which writes a new file with the
+  same layout. The sign-off command takes a block as clean only from a run
+  on the same GDS file, so the tile's run must follow the last make of the
+  flow; `make signoff` orders it so (runs/signoff-6.rst,
+  runs/release-1.0.rst).
