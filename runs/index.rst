@@ -90,6 +90,11 @@ eco-3      tcd_top   ECO round with buffers at SRAM    -1.82     -562.4    +0.04
 signoff-6  tcd_top   whole sign-off run on eco-3       -2.23     -795.7    +0.029    0                      ..                626,376 (85.9%)          signoff-6.rst
 rel-1.0    both      make signoff from an empty        -2.23     -795.7    +0.029    0                      0                 626,376 (85.9%)          release-1.0.rst
                      build folder, release bars
+acs-loop2  loop      ACS loop alone, compare in        -0.003    -0.00     ..        ..                     ..                360,002 (73%)            acs-loop-2.rst
+                     carry-save form, placement
+acs-loop2  loop      same, after the tree and its      -2.372    -572.8    ..        ..                     ..                402,118 (81%)            acs-loop-2.rst
+                     repair, not kept (tcd_acs:
+                     -1.739, -450.0)
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,

@@ -15,8 +15,13 @@ export PLATFORM        = ihp-sg13g2
 # Sources and constraints
 # ============================================================================
 
+# ACS_VARIANT = csa reads the compare in carry-save form (csa/tcd_acs.sv,
+# runs/acs-loop-2.rst) in place of the design's tcd_acs.
+ACS_VARIANT ?=
+ACS_FILE     = $(if $(filter csa,$(ACS_VARIANT)),$(TCD_FLOW)/acs_loop/csa/tcd_acs.sv,$(TCD_ROOT)/rtl/tcd_acs.sv)
+
 export VERILOG_FILES = $(addprefix $(TCD_ROOT)/rtl/,tcd_pkg.sv tcd_clock_gate.sv tcd_bank.sv \
-                         tcd_select.sv tcd_bm4d.sv tcd_acs.sv) \
+                         tcd_select.sv tcd_bm4d.sv) $(ACS_FILE) \
                        $(TCD_FLOW)/acs_loop/tcd_acs_loop.sv
 export SDC_FILE      = $(TCD_FLOW)/acs_loop/tcd_acs_loop.sdc
 export TCD_SDC_FILE  = $(SDC_FILE)
