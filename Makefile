@@ -116,7 +116,8 @@ floorplan-case: ci-flow
 # even when an earlier verdict fails, and the summary lists each verdict;
 # the target fails if any of them did.
 SIGNOFF_FIRST  = signoff-tile
-SIGNOFF_GROUPS = signoff-top flat-timing+clock-skew scan-shift-tile scan-shift-top check-floorplan-final
+SIGNOFF_GROUPS = signoff-top flat-timing+clock-skew scan-shift-tile scan-shift-top check-floorplan-final \
+                 antenna-strict-tile+antenna-strict-top
 SIGNOFF_CORES ?= 8
 
 signoff: tile-final tile-views top-eco
@@ -141,6 +142,23 @@ signoff-tile:
 
 signoff-top:
 	$(SIGNOFF) run signoff/tcd_top.toml -j $(SIGNOFF_CORES) --out build/signoff/tcd_top
+
+# The kit's antenna deck with diffusion credited only from the layer that
+# joins it (scripts/antenna_strict.sh), on each level's GDS: the gates
+# behind the tile's and the SRAM's pins, which the abstracts hide from the
+# router and which the kit's own deck takes as protected by any diffusion
+# on the net. Four threads each; the top's run takes 13 to 25 minutes.
+ANTENNA_OUT     = build/antenna
+ANTENNA_THREADS = 4
+
+.PHONY: antenna-strict antenna-strict-tile antenna-strict-top
+antenna-strict: antenna-strict-tile antenna-strict-top
+
+antenna-strict-tile:
+	scripts/antenna_strict.sh $(TILE_RESULTS)/6_final.gds tcd_tile $(ANTENNA_OUT)/tcd_tile $(ANTENNA_THREADS)
+
+antenna-strict-top:
+	scripts/antenna_strict.sh $(TOP_SIGNED)/6_final.gds tcd_top $(ANTENNA_OUT)/tcd_top $(ANTENNA_THREADS)
 
 # The release bars on each level, after make signoff on the same checkout
 .PHONY: release release-tile release-top

@@ -103,7 +103,7 @@ Other targets: `make tile-place`, `make top-place` (flow to placement of each
 level), `make tile-final`, `make top-final` (each level to GDS), `make
 signoff` (both levels from a clean checkout to GDS, then the sign-off command
 on each and the project's own scripts: flat timing, clock skew and insertion,
-scan shift simulation and the floorplan check), `make handoff` (GDS, LEF,
+scan shift simulation, the floorplan check and the strict antenna check), `make handoff` (GDS, LEF,
 Liberty per corner, netlist, SPEF per corner, SDC per mode and timing
 reports; `make handoff-case` shows each read-back failing on a broken
 copy), `make tile-eco` and `make top-eco` (a repair round on a routed
@@ -118,8 +118,12 @@ The project's own scripts stand in for what the sign-off command does not
 measure: `scripts/flat_timing.tcl` (timing of the whole hierarchy from each
 level's netlist and SPEF), `scripts/clock_skew.tcl` (skew and insertion over
 the top and the four tiles), `scripts/scan_shift.sh` (every chain shifted in
-simulation) and `scripts/check_floorplan.tcl` (utilization, pin sides,
-layers, chains). Each has a target that feeds it a bad input and must fail.
+simulation), `scripts/check_floorplan.tcl` (utilization, pin sides,
+layers, chains) and `scripts/antenna_strict.sh` (the kit's antenna deck
+with a diode or driver credited only from the layer that joins it, which
+sees the gates behind the tile's and the SRAM's pins; `make
+antenna-strict`). Each has a target or a
+recorded run that feeds it a bad input and must fail.
 
 ## Layout of the repository
 
