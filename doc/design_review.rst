@@ -99,7 +99,9 @@ ID    Result                                                                    
 R1    loop placed alone: -0.76 ns after placement (acs-loop.rst); in the top with its    open
       registers held in the middle -0.38 ns at placement (top-19), -1.67 ns at
       global route and -2.23 ns at sign-off on the top's repair round: 8.0 ns
-      of loop logic against 6.70 ns (signoff-6.rst)
+      of loop logic against 6.70 ns (signoff-7.rst); a carry-save compare,
+      placed alone, gains at placement and loses after the tree
+      (acs-loop-2.rst)
 R2    top's own logic 41,277 cells at synthesis, 77% of the strip after placement        open
       (top-2.rst); the planned size is corrected in the specification
 R3    the top routes with no overflow and no router violation (top-12, top-20)           passes
@@ -109,12 +111,12 @@ R4    decision to partial tails +0.003 ns at placement (tile-12); coefficients t
       candidate outputs (tile-17.rst)
 R5    enable to the tile's GATE pins +0.80 ns (tile-5-6.rst); sample_valid to the tile   open
       enable pin -0.01 ns in the top (top-2.rst); flat timing of the routed
-      top's repair round: sample_valid to tile 1's farthest GATE pin -0.457 ns
-      at slow (signoff-6.rst)
-R6    flat timing of the top's repair round with both SPEF: setup -2.228 ns, -0.725      open
-      ns across a tile boundary, hold met (+0.108 ns slow, +0.029 ns fast);
-      clock skew 0.450 ns and insertion 3.890 ns at slow over all five
-      partitions, within the limits (signoff-6.rst)
+      top's repair round: sample_valid to tile 1's farthest GATE pin -0.458 ns
+      at slow (signoff-7.rst)
+R6    flat timing of the top's repair round with both SPEF: setup -2.228 ns, -0.697      open
+      ns across a tile boundary, hold met (+0.108 ns slow, +0.026 ns fast);
+      clock skew 0.450 ns and insertion 3.892 ns at slow over all five
+      partitions, within the limits (signoff-7.rst)
 R7    bench run window passes: every word of pair 0 and 16 of each other pair            passes
 R8    bench run freeze passes                                                            passes
 R9    bench runs reset_traffic, reset_minimum and reset_transfer pass                    passes
@@ -122,7 +124,7 @@ R10   scan shift passes on the final netlists of the routed top-20 (24 chains) a
       tile-15; the last chain ends on u_ring.segment[9], and the sign-off
       crossings check passes on top-20 (signoff-5.rst)
 R11   shift mode timed at sign-off on the top's repair round: setup and hold met         passes
-      at every corner (hold +0.029 ns at fast, signoff-6.rst), the request
+      at every corner (hold +0.026 ns at fast, signoff-7.rst), the request
       toggle's synchronizer input bounded as in func (signoff-5.rst); tile
       shift mode passes hold (signoff-3.rst)
 S1    bench run adapt passes; model self-check settles a tap at 21 from 20               passes

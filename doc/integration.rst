@@ -115,24 +115,25 @@ chip balances the canceller's and the PCS's trees to that insertion delay,
 so that the port budgets of section 4 hold at both boundaries.
 
 The following table gives the measured insertion delay, on the top's
-repair round on the routed top-20 (eco-3), with its tiles (not signed off;
-signoff-6). The round left the clock nets as routed.
+repair round on the routed top-20 (eco-6), with its tiles (not signed off;
+signoff-7). The round left the clock nets as routed.
 
 ====================================  ===========================================
 Figure                                Value
 ====================================  ===========================================
-insertion delay of ``clk``, pin to    latest register 3.890 ns at slow, 1.667 ns
+insertion delay of ``clk``, pin to    latest register 3.892 ns at slow, 1.669 ns
 registers of the top and the tiles    at fast (``make clock-skew``, both
                                       netlists with their SPEF)
-register clock spread over the top    0.450 ns at slow, 0.181 ns at fast (same
+register clock spread over the top    0.450 ns at slow, 0.182 ns at fast (same
 and the tiles                         run); earliest register in ``u_tile0``
-mean clock arrival at the top's       3.688 ns at slow, 2.292 ns at typical,
-registers, ``clk``                    1.529 ns at fast (sign-off run,
-                                      signoff-6)
+mean clock arrival at the top's       3.689 ns at slow, 2.293 ns at typical,
+registers, ``clk``                    1.530 ns at fast (sign-off run,
+                                      signoff-7)
 mean clock arrival, ``ring_clk``      1.291 ns at slow, 0.786 ns at typical,
                                       0.502 ns at fast (same run)
 SRAM clock pins                       3.50 to 3.66 ns at slow, inside the
-                                      registers' spread
+                                      registers' spread (signoff-6, eco-3,
+                                      whose clock nets eco-6 keeps)
 ====================================  ===========================================
 
 The tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` (the
@@ -253,9 +254,9 @@ goes from the later ``clk`` tree to the earlier ``ring_clk`` tree, which is
 safe for hold. ``scan_out[23]`` is driven by a ``ring_clk`` flop. In ``func``
 both ``test_mode`` and ``scan_en`` must be held low.
 
-The chain lengths above are those of the top's repair round (eco-3) and its
+The chain lengths above are those of the top's repair round (eco-6) and its
 tiles: ``make scan-shift-top`` traced and shifted all 24 chains in
-simulation of the final netlists, 6,828 flops, 276 to 286 long (signoff-6);
+simulation of the final netlists, 6,828 flops, 276 to 286 long (signoff-7);
 the round put a buffer at eleven of the scan ports. Chain 23
 holds 276 flops and ends on ``u_ring.segment[9]``.
 
@@ -293,13 +294,13 @@ so far.
 Figure                              Value
 ==================================  ===========================================
 static IR drop                      tile 0.34% on VDD (signoff-4); top 0.234%
-                                    on VDD and 0.128% on VSS (signoff-6)
+                                    on VDD and 0.128% on VSS (signoff-7)
 power at the workload of sign-off   tile 29.43 mW at typical, every pin's
                                     activity from the bench's sustained
                                     workload (signoff-4); top 70.68 mW of its
-                                    own, 100% of 132,836 pins annotated, with
+                                    own, 100% of 132,837 pins annotated, with
                                     each tile counted only by its Liberty
-                                    view (signoff-6); the whole partition
+                                    view (signoff-7); the whole partition
                                     188.4 mW under the release bars, which
                                     count each tile at its own run's
                                     29.43 mW, from the tile's bench, not the
@@ -415,22 +416,22 @@ The hand-off rules were run on the routed tile of tile-15, rebuilt from the
 repository (signoff-4). Every view of the tile was written and read back
 without a mismatch, and each of the three broken copies failed as it
 should. The top's views were written from the top's repair round on the
-routed top-20 (eco-3, the database that ``make signoff`` judges; not signed
-off, signoff-6) and read back without a mismatch; its worst slack in ns:
+routed top-20 (eco-6, the database that ``make signoff`` judges; not signed
+off, signoff-7) and read back without a mismatch; its worst slack in ns:
 
 =========  ======  ===========  ==========
 Corner     Mode    Setup        Hold
 =========  ======  ===========  ==========
 slow       func    -2.228       +0.108
 slow       shift   +6.231       +0.108
-typical    func    +1.159       +0.060
+typical    func    +1.143       +0.060
 typical    shift   +6.663       +0.060
-fast       func    +2.262       +0.029
-fast       shift   +6.884       +0.029
+fast       func    +2.252       +0.026
+fast       shift   +6.884       +0.026
 =========  ======  ===========  ==========
 
 The top's slow ``func`` miss is the ACS loop, from the candidate select
-registers to the tile decision copies (827 endpoints, -799.3 ns in all).
+registers to the tile decision copies (828 endpoints, -800.6 ns in all).
 The hold misses that the views of top-20 showed (from ``scan_in[13]``,
 ``scan_in[22]`` and ``scan_in[23]``, and from ``u_lms`` into ``u_sram1``)
 were mended by the repair round.
@@ -455,9 +456,21 @@ partial tail register inside the tile (``u_coeff.u_active`` to
 outputs, whose budget is fixed against the pin in both modes.
 
 The release (release-1.0, commit 479ca2a) rebuilt both levels from an
-empty build folder; the rebuild equals the databases above line for line,
-and ``make handoff-tile handoff-top`` wrote and read back every view of
-both levels from it with the same timing figures.
+empty build folder, with the top's repair round of that commit (eco-3);
+the rebuild equals those databases line for line, and ``make handoff-tile
+handoff-top`` wrote and read back every view of both levels from it. The
+release's top views differ from the figures above by at most 0.03 ns
+(slow func -2.228 ns, fast hold +0.029 ns).
+
+Antennas: the top's repair round gives the tile's inputs the gate area
+that its abstract lacks, so that its antenna repair sees the gates behind
+them. The project's strict antenna check (``make antenna-strict``, the
+kit's deck with a diode or driver credited only from the layer that joins
+it) passes on both levels' GDS: no gate over 220 on the top, two between
+the kit's 200 and 220 (an SRAM's inner gate at 202.1, a decision copy's
+input at 200.0), none over 200 on the tile (antenna-1). Chip integration
+should run its own antenna check on the whole chip, since the top's pins
+meet the chip's wires in the same way.
 
 10.2 Not run
 ------------
@@ -465,8 +478,10 @@ both levels from it with the same timing figures.
 * Sign-off of either level: the tile's run is OPEN on setup, its outline
   goal and the record (signoff-4, release-1.0); the top's run is OPEN on
   setup, on the level check, which waits for the tile's own sign-off, and
-  on the record (signoff-6, release-1.0). Both fail the release bars.
+  on the record (signoff-7, release-1.0). Both fail the release bars.
 * The sign-off command's density check: its DRC run on the top's GDS
-  passes but notes that density was not checked (signoff-5, signoff-6).
+  passes but notes that density was not checked (signoff-5 to signoff-7).
+* Antenna values in the hand-off abstracts: neither level's LEF carries
+  ANTENNAGATEAREA or ANTENNADIFFAREA on its pins.
 * DRC and LVS of the hand-off layouts apart from sign-off's runs on the
   same GDS.

@@ -478,11 +478,11 @@ arrival less the tile's own insertion, with ``sg13g2_buf_2`` pads of about
 ns of each other and the four tile pins to 2.06 to 2.15 ns at slow, by the
 placement estimate of the tree's step (top-20). On the routed top with the
 tiles' and the top's SPEF, the registers of the top and the four tiles are
-clocked between 3.440 and 3.890 ns at slow, a spread of 0.450 ns and an
-insertion of 3.890 ns; at fast 0.181 ns and 1.667 ns (``make clock-skew``
-on the top's repair round, signoff-6). Both are within the limits. The ACS
+clocked between 3.442 and 3.892 ns at slow, a spread of 0.450 ns and an
+insertion of 3.892 ns; at fast 0.182 ns and 1.669 ns (``make clock-skew``
+on the top's repair round, signoff-7). Both are within the limits. The ACS
 loop's worst path still sees its capture clock 0.46 ns before its launch,
-most of it the 5% derate on the unshared tree (signoff-5, signoff-6).
+most of it the 5% derate on the unshared tree (signoff-5 to signoff-7).
 
 ``sample_valid`` arrives 2.9 ns after the mean register clock and is the
 enable of every clock gate. It runs to each tile's ``enable`` pin, which sits
@@ -493,16 +493,23 @@ that gate's own clock.
 The 3% static IR-drop limit is shared as 1.5% in the tile and 1.5% in the top.
 TopMetal1 straps of the top cross the tiles and join their Metal5 grid, and
 Metal5 straps cross the SRAMs' Metal4 supply pins. On the top's repair round
-the static drop is 0.234% on VDD and 0.128% on VSS (signoff-6).
+the static drop is 0.234% on VDD and 0.128% on VSS (signoff-7).
 
 The top's final database is a repair round on its routed database
-(``make top-eco``, eco-3): a buffer beside each SRAM data output whose net
+(``make top-eco``, eco-6): a buffer beside each SRAM data output whose net
 exceeds 40 fF and each SRAM input whose slew exceeds 0.45 ns in the flow's
 extraction, about 10% inside the SRAM model's 64 fF and 0.5952 ns, since
 the sign-off extraction reads those nets heavier; a buffer at each port that
 meets logic directly; then the resizer's slew, capacitance and hold repair
 with 0.05 ns of hold margin, and the changed nets routed again. Setup is
-left alone there, since the remaining misses are the ACS loop's depth.
+left alone there, since the remaining misses are the ACS loop's depth. The
+round gives each of the tile's 56 signal inputs a gate area of 0.1807 um2
+(``sg13g2_buf_1``, the smallest gate that a tile input meets), which the
+tile's abstract lacks, so that its antenna check and repair after the
+detailed route read the gates behind the tile's pins layer by layer; on
+the routed top this put a diode on tile 2's ``enable`` branch, which the
+strict antenna check had read at a Metal4 ratio of 389.9 against 200
+(antenna-1).
 
 8 Test
 ======

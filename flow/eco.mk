@@ -14,9 +14,20 @@ ECO_SCRIPT  = $(TCD_ROOT)/flow/common/eco.tcl
 ECO_CORES = 8
 
 # The top's round also places buffers at its SRAM pins and bare ports
-# (flow/common/eco_buffers.tcl).
+# (flow/common/eco_buffers.tcl), and gives the tile's inputs the gate area
+# that its abstract lacks, so that the round's antenna repair sees the
+# gates behind them (flow/common/eco.tcl). Diodes beside the tiles' inputs
+# (flow/common/eco_diodes.tcl, make top-eco-round TOP_ECO_DIODES=1) are
+# not part of it: one round cleared the strict antenna check's miss but
+# broke slew and capacitance on two rerouted nets, and the other left the
+# miss as it was (eco-4, eco-5 in runs/antenna-1.rst).
 TOP_ECO_ARGS = TCD_ECO_SKIP_SETUP=1 TCD_ECO_BUFFERS=1 \
-               TCD_ECO_BUFFERS_SCRIPT=$(TCD_ROOT)/flow/common/eco_buffers.tcl
+               TCD_ECO_BUFFERS_SCRIPT=$(TCD_ROOT)/flow/common/eco_buffers.tcl \
+               TCD_ECO_BLOCK_GATE="tcd_tile 0.1807"
+TOP_ECO_DIODES ?= 0
+ifeq ($(TOP_ECO_DIODES),1)
+  TOP_ECO_ARGS += TCD_ECO_DIODES=1 TCD_ECO_DIODES_SCRIPT=$(TCD_ROOT)/flow/common/eco_diodes.tcl
+endif
 
 TILE_ECO_RESULTS = $(TILE_WORK)/$(RESULTS)/tcd_tile/$(ECO_VARIANT)
 TOP_ECO_RESULTS  = $(TOP_WORK)/$(RESULTS)/tcd_top/$(ECO_VARIANT)

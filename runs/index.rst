@@ -95,6 +95,14 @@ acs-loop2  loop      ACS loop alone, compare in        -0.003    -0.00     ..   
 acs-loop2  loop      same, after the tree and its      -2.372    -572.8    ..        ..                     ..                402,118 (81%)            acs-loop-2.rst
                      repair, not kept (tcd_acs:
                      -1.739, -450.0)
+eco-4      tcd_top   ECO round with diodes below the   -2.258    -805.8    +0.015    ..                     0                 ..                       antenna-1.rst
+                     tile row, reach 20 um (sign-off;
+                     electrical fails), not kept
+eco-5      tcd_top   same, reach 40 um (sign-off;      -2.256    -806.8    +0.015    ..                     0                 ..                       antenna-1.rst
+                     antenna miss stays), not kept
+eco-6      tcd_top   ECO round with the tile's inputs  -1.82     -563.1    +0.045    ..                     0                 ..                       antenna-1.rst
+                     given a gate area (flow)
+signoff-7  tcd_top   whole sign-off run on eco-6       -2.23     -796.9    +0.026    0                      ..                626,382 (85.9%)          signoff-7.rst
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
@@ -111,7 +119,11 @@ that ``make signoff`` judges; its whole sign-off run, flat timing, clock
 skew, scan shift and hand-off views are in ``signoff-6.rst``. Release 1.0
 (``release-1.0.rst``) rebuilt both levels from an empty build folder, ran
 ``make signoff`` and the release bars; both levels fail them on their open
-items.
+items. The strict antenna check and the repair rounds that answer it are in
+``antenna-1.rst``; the current repair round (eco-6, picture
+``eco-6_final.png``) and its whole sign-off run are in ``signoff-7.rst``.
+The ACS loop alone with its compare in carry-save form is in
+``acs-loop-2.rst``.
 
 2 Function runs
 ===============

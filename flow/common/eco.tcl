@@ -21,6 +21,27 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A hardened block's abstract carries no antenna values, so the antenna
+# check sees no gate behind its input pins and repairs nothing there. With
+# TCD_ECO_BLOCK_GATE = "MASTER AREA", each signal input of that block gets
+# a gate area of AREA um2 on Metal1. The tile's inputs meet sg13g2_buf_1
+# to sg13g2_buf_16 and some of the tile's own diodes; the smallest gate,
+# 0.1807 um2 of sg13g2_buf_1, reads no ratio low (runs/antenna-1.rst).
+if {[env_var_exists_and_non_empty TCD_ECO_BLOCK_GATE]} {
+  lassign $::env(TCD_ECO_BLOCK_GATE) eco_gate_master eco_gate_area
+  set eco_master_block [[ord::get_db] findMaster $eco_gate_master]
+  if {$eco_master_block eq "NULL"} { error "eco: no master $eco_gate_master" }
+  set eco_metal1 [[[ord::get_db] getTech] findLayer Metal1]
+  set eco_gated 0
+  foreach mterm [$eco_master_block getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm hasDefaultAntennaModel]} { error "eco: $eco_gate_master/[$mterm getName] has antenna values already" }
+    [$mterm createDefaultAntennaModel] addGateAreaEntry $eco_gate_area $eco_metal1
+    incr eco_gated
+  }
+  puts "eco: $eco_gated inputs of $eco_gate_master given a gate area of $eco_gate_area um2"
+}
+
 proc report_eco_timing {stage} {
   puts [format "eco %-6s setup %7.3f ns (tns %8.3f)  hold %7.3f ns (tns %8.3f)  slew %d  cap %d" $stage \
     [sta::worst_slack -max] [sta::total_negative_slack -max] \
@@ -71,8 +92,17 @@ global_route -start_incremental
 # placement, and the extracted parasitics are read again over it; on the
 # nets that lost loads to a buffer they still describe the old wires, which
 # overstates them until the round's own extraction.
+# Antenna diodes beside the tiles' inputs (eco_diodes.tcl) come with them.
+set eco_edits 0
 if {[env_var_equals TCD_ECO_BUFFERS 1]} {
   source $::env(TCD_ECO_BUFFERS_SCRIPT)
+  set eco_edits 1
+}
+if {[env_var_equals TCD_ECO_DIODES 1]} {
+  source $::env(TCD_ECO_DIODES_SCRIPT)
+  set eco_edits 1
+}
+if {$eco_edits} {
   estimate_parasitics -placement
   read_spef $::env(TCD_ECO_SOURCE)/6_final.spef
   report_eco_timing buffer

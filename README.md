@@ -21,23 +21,29 @@ limits them is the depth of the partial tail's multiply and add between
 registers whose clocks cannot move without moving the port budgets
 (runs/tile-15.rst, runs/eco-1.rst, runs/tile-17.rst).
 
-The top (top-20) is routed clean, and its repair round (eco-3), which
+The top (top-20) is routed clean, and its repair round (eco-6), which
 `make signoff` builds on it, went through one whole run of `signoff`
-(runs/eco-3.rst, runs/signoff-6.rst): every check passes but setup, the
-level check and the record. Setup misses by 2.23 ns at slow on the ACS loop
-(8.0 ns of loop logic against the 6.70 ns that the period leaves); the
-level check waits for the tile's own sign-off. Hold is met at every corner
-in both modes (+0.029 ns at fast), slew and capacitance meet their limits
-at the SRAM pins, every port has a buffer, LVS passes with the tile taken
-from its own clean DRC and LVS run, and the kit's DRC deck finds nothing in
-the merged GDS, the tiles included (density not checked). Over the top and
-all four tiles the routed clock tree gives 0.450 ns of skew and 3.890 ns of
-insertion at slow (0.181 and 1.667 ns at fast); flat timing of the whole
-hierarchy meets hold at both corners and misses setup (-2.228 ns, -0.725 ns
-across a tile boundary); every one of the 24 scan chains shifts in
-simulation. The RTL is frozen at commit 9757f1e, with two later changes
-for failing tests (runs/rtl-changes.rst), and the die outline is locked
-(section 6 of the specification).
+(runs/antenna-1.rst, runs/signoff-7.rst): every check passes but setup,
+the level check and the record. Setup misses by 2.23 ns at slow on the ACS
+loop (8.0 ns of loop logic against the 6.70 ns that the period leaves);
+the level check waits for the tile's own sign-off. Hold is met at every
+corner in both modes (+0.026 ns at fast), slew and capacitance meet their
+limits at the SRAM pins, every port has a buffer, LVS passes with the tile
+taken from its own clean DRC and LVS run, and the kit's DRC deck finds
+nothing in the merged GDS, the tiles included (density not checked). The
+round also repairs the antennas of the gates behind the tile's input pins,
+which the tile's abstract hides from the router: the project's strict
+antenna check, which credits a diode or driver only from the layer that
+joins it, found tile 2's `enable` input at 389.9 against 200 on the
+previous round (eco-3) and passes on eco-6, with two gates between 200 and
+its tolerance of 220. Over the top and all four tiles the routed clock
+tree gives 0.450 ns of skew and 3.892 ns of insertion at slow (0.182 and
+1.669 ns at fast); flat timing of the whole hierarchy meets hold at both
+corners and misses setup (-2.228 ns, -0.697 ns across a tile boundary);
+every one of the 24 scan chains shifts in simulation. The RTL is frozen at
+commit 9757f1e, with two later changes for failing tests
+(runs/rtl-changes.rst), and the die outline is locked (section 6 of the
+specification).
 
 **Release 1.0: commit 479ca2a, not signed off.** `make signoff` ran from a
 clean checkout of that commit with a build folder that started empty
@@ -48,9 +54,11 @@ outline goal and the record; the top's on setup, the level check and the
 record; the flat timing misses setup, and the floorplan check fails on the
 tile's utilization. Under the release bars (`make release`) both levels
 fail on those open items. The hand-off views (`make handoff`) of the
-release are written from that build.
+release are written from that build. Since the release, the top's repair
+round also repairs the antennas behind the tile's pins (eco-6 in place of
+eco-3); the release's figures are those of eco-3.
 
-![Routed top after its repair round (eco-3, on top-20): four tiles in a row along the north, the strip with its four SRAMs along the south](runs/eco-3_final.png)
+![Routed top after its repair round (eco-6, on top-20): four tiles in a row along the north, the strip with its four SRAMs along the south](runs/eco-6_final.png)
 
 ## Targets and results
 
@@ -58,26 +66,28 @@ The following table gives each target of the specification against the
 latest measured figure, with the run that made it. The release run
 (release-1.0, commit 479ca2a: `make signoff` from a clean checkout and an
 empty build folder, then `make release`) gave the same figures as the runs
-named below: the top's as signoff-6, the whole sign-off run on the top's
-repair round, and the tile's as signoff-4. Runs are recorded in
-[runs/](runs/index.rst).
+named below for the tile (signoff-4) and, for the top, as signoff-6, the
+whole sign-off run on the top's repair round of the release (eco-3). The
+top's figures below come from signoff-7, the whole sign-off run on its
+current repair round (eco-6), which differ from signoff-6 by at most
+0.003 ns and 0.2%. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Latency, sample port to decision port | at most 20 enabled cycles | 19 | bench, every run (signoff-4) |
 | Throughput | 1 symbol per enabled cycle | 1.000 | bench `+case=workload` (signoff-4) |
-| Decisions bit-exact to the reference model | every decision | every decision of the case runs, on RTL and on the final netlists of the tile and the top | bench, gatesim (signoff-4, signoff-6) |
+| Decisions bit-exact to the reference model | every decision | every decision of the case runs, on RTL and on the final netlists of the tile and the top | bench, gatesim (signoff-4, signoff-7) |
 | Setup at slow corner, tile | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.10 ns at placement; -0.70 ns inside and -0.50 ns at the output budget at sign-off | tile-15, signoff-4 |
-| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop) | top-19, top-20, signoff-6 |
-| Hold at slow and fast corners | met | tile +0.051 ns; top +0.108 ns at slow, +0.060 ns at typical, +0.029 ns at fast, in both modes | signoff-4, signoff-6 |
+| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop) | top-19, top-20, signoff-7 |
+| Hold at slow and fast corners | met | tile +0.051 ns; top +0.108 ns at slow, +0.060 ns at typical, +0.026 ns at fast, in both modes | signoff-4, signoff-7 |
 | Tile utilization | 58% at start | 50.6% at start on a 537.60 x 861.84 um tile; 58% did not route on Metal2 to Metal4 | tile-15, tile-16 |
 | Tile outline | at most 427,000 um2 | 463,325 um2 | signoff-4 |
-| Die outline | at most 3,195,000 um2, 1.59 to 1.61 | 2,259.84 x 1,413.72 um (3,194,781 um2), 1.5985 | signoff-6 |
-| Scan chains | at most 300 flops, balanced within 10% | 24 chains of 276 to 286 flops (3.5% apart) through the routed top and its tiles, each shifted in simulation; chain 23 ends on `u_ring.segment[9]` | signoff-6 (`make scan-shift-top`) |
-| Clock insertion | 4.6 ns | 3.890 ns at slow, 1.667 ns at fast, over the top and all four tiles, routed, with SPEF | signoff-6 (`make clock-skew`) |
-| Clock skew over all five partitions | 0.6 ns | 0.450 ns at slow, 0.181 ns at fast, same run | signoff-6 |
-| Static IR drop | 1.5% tile, 1.5% top | tile 0.34%; top 0.234% on VDD, 0.128% on VSS | signoff-4, signoff-6 |
-| Power | sustained workload, typical | tile 29.43 mW, 100% of pins annotated; top's own 70.68 mW, 100% of 132,836 pins annotated; the whole partition 188.4 mW under the release bars, which count each tile at its own run's 29.43 mW (the tiles' activity is their own bench's, not the top's workload) | signoff-4, signoff-6, release-1.0 |
+| Die outline | at most 3,195,000 um2, 1.59 to 1.61 | 2,259.84 x 1,413.72 um (3,194,781 um2), 1.5985 | signoff-7 |
+| Scan chains | at most 300 flops, balanced within 10% | 24 chains of 276 to 286 flops (3.5% apart) through the routed top and its tiles, each shifted in simulation; chain 23 ends on `u_ring.segment[9]` | signoff-7 (`make scan-shift-top`) |
+| Clock insertion | 4.6 ns | 3.892 ns at slow, 1.669 ns at fast, over the top and all four tiles, routed, with SPEF | signoff-7 (`make clock-skew`) |
+| Clock skew over all five partitions | 0.6 ns | 0.450 ns at slow, 0.182 ns at fast, same run | signoff-7 |
+| Static IR drop | 1.5% tile, 1.5% top | tile 0.34%; top 0.234% on VDD, 0.128% on VSS | signoff-4, signoff-7 |
+| Power | sustained workload, typical | tile 29.43 mW, 100% of pins annotated; top's own 70.68 mW, 100% of 132,837 pins annotated; the whole partition 188.4 mW under the release bars, which count each tile at its own run's 29.43 mW (the tiles' activity is their own bench's, not the top's workload) | signoff-4, signoff-7, release-1.0 |
 | Coverage | 90% of lines and branches | top 97.9% lines, 96.8% branches; tile 100% | CI coverage runs (runs/mutants.rst, section 3) |
 | Mutants | 85% of 30, 70% of 20 control | top 100% (30 of 30), 100%; tile 93.3% (28 of 30, both survivors proved equivalent), 100% | runs/mutants.rst, section 4 |
 
@@ -107,9 +117,10 @@ scan shift simulation, the floorplan check and the strict antenna check), `make 
 Liberty per corner, netlist, SPEF per corner, SDC per mode and timing
 reports; `make handoff-case` shows each read-back failing on a broken
 copy), `make tile-eco` and `make top-eco` (a repair round on a routed
-level; the top's, which also buffers long SRAM pin nets and bare ports, is
-the database that `make signoff`, the project's scripts and the hand-off
-read; runs/eco-3.rst), `make release` (the release bars on both levels,
+level; the top's, which also buffers long SRAM pin nets and bare ports
+and repairs the antennas behind the tile's pins, is the database that
+`make signoff`, the project's scripts and the hand-off read;
+runs/eco-3.rst, runs/antenna-1.rst), `make release` (the release bars on both levels,
 after `make signoff`), `make cases`
 (regenerate the bench cases from the model) and `make model-check` (model
 self-checks; the committed cases must equal a fresh generation).
@@ -149,10 +160,10 @@ recorded run that feeds it a bad input and must fail.
   the partial tail is short on both sides (-0.70 ns in, -0.28 ns out), and
   clocking the active coefficients earlier gained 0.12 ns inside but lost
   0.08 ns at `cand_metric_b` (runs/tile-17.rst, not kept). The port budgets
-  were not moved: the flat timing of the routed hierarchy misses by 0.725 ns
+  were not moved: the flat timing of the routed hierarchy misses by 0.697 ns
   across the tile boundary itself, from a tile decision copy into tile 3's
   partial tail, so neither side of that crossing has slack to give
-  (runs/signoff-6.rst).
+  (runs/signoff-7.rst).
 - The tile starts at 50.6%, not the specification's 58%, and its outline
   misses the 427,000 um2 limit. At 58% global routing on Metal2 to Metal4
   did not converge in five placements and layer settings, and routing on
@@ -171,16 +182,20 @@ recorded run that feeds it a bad input and must fail.
   it stops with GPL-0307 (runs/top-18.rst). A converged variant places
   0.4 ns worse.
 - The ACS loop misses setup at the top: -2.23 ns at sign-off on the top's
-  repair round (runs/signoff-6.rst). Its 8.0 ns of logic from the candidate
+  repair round (runs/signoff-7.rst). Its 8.0 ns of logic from the candidate
   registers to the tile decision copies exceed the 6.70 ns that the period
   leaves after uncertainty and setup time, and the capture clock comes
   0.46 ns before the launch, most of it the 5% derate on about 3.3 ns of
   unshared tree. Balancing the gated branches left the loop's worst path
-  nearly unchanged.
-- The flat timing of the routed hierarchy misses by 0.725 ns across the
+  nearly unchanged. Taking the compare's sign from a carry-save row cut
+  0.38 ns of logic and met at placement with the loop alone, but lost more
+  than the original once the tree's repair was legalized, so the loop's
+  spread and crowding, not the compare's form, limit it
+  (runs/acs-loop-2.rst).
+- The flat timing of the routed hierarchy misses by 0.697 ns across the
   tile boundary, from a tile decision copy into tile 3's partial tail, and
-  by 0.457 ns from `sample_valid` to tile 1's farthest clock gate
-  (runs/signoff-6.rst).
+  by 0.458 ns from `sample_valid` to tile 1's farthest clock gate
+  (runs/signoff-7.rst).
 - The top's level check waits for the tile: `signoff` passes a level only
   once every hardened block in it has passed a whole run of its own.
 - The top's detailed route took 1 h 45 min on eight threads with the
@@ -191,7 +206,14 @@ recorded run that feeds it a bad input and must fail.
 - The flow's own setup repair with buffering strings rebuffer chains that
   legalization pulls apart. The flow repairs the tile by sizing alone and the
   top by sizing and then buffering (runs/tile-8.rst, runs/top-9-11.rst).
-- The sign-off command does not see antennas across an abstract's edge.
+- The sign-off command does not see antennas across an abstract's edge,
+  and the tile's abstract carries no antenna values, so the top's flow up
+  to its detailed route does not see the gates behind the tile's pins
+  either; only the repair round does, by giving each tile input the
+  smallest gate area that it meets (runs/antenna-1.rst). The strict
+  antenna check stands in for sign-off there: it passes on the top with
+  two gates between the kit's 200 and its tolerance of 220 (an SRAM's
+  inner gate at 202.1, a decision copy's input at 200.0).
 - The bench runs take about 29 to 37 s of simulation, near the 40 s aim.
 - Top survivor 22 is caught by one near-tie in a fixed stream of the
   `window` case; a change to that case can lose it (runs/mutants.rst).
