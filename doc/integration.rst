@@ -322,7 +322,10 @@ File                       Contents
 =========================  ================================================================
 ``LEVEL.gds``              layout; the top's holds the tiles and the SRAMs
 ``LEVEL.lef``              abstract: outline, pins, supply pins and the obstruction of
-                           every layer in use
+                           every layer in use; each signal pin carries the gate area
+                           (ANTENNAGATEAREA) and the diffusion area (ANTENNADIFFAREA)
+                           of the cell pins on its net inside the level, on Metal1,
+                           without the level's own wire (no partial metal area)
 ``LEVEL.v``                netlist without supplies and fill, antenna diodes included
 ``LEVEL_CORNER.lib``       timing model at the slow, typical and fast corner
 ``LEVEL_CORNER.spef``      parasitics at each corner
@@ -374,8 +377,9 @@ gives them.
 Read-back                          Passes when                                    Broken copy
 =================================  =============================================  =======================================
 abstract and netlist, in OpenROAD  the netlist links against the LEFs, and each   the tile's abstract without its
-                                   port has a pin of the same direction, with     ``enable`` pin
-                                   both supply pins present
+                                   port has a pin of the same direction, with     ``enable`` pin; the tile's abstract
+                                   both supply pins present; each input that      without its antenna values
+                                   reaches a cell carries a gate area
 netlist, model, parasitics and     nothing is unmatched, every loaded driver is   the tile's slow SPEF with the
 constraints, in sta, each corner   annotated, the model's pins match the ports    ``enable`` net renamed
 and mode
@@ -383,8 +387,9 @@ layout, in KLayout                 the GDS reads, has one top cell, spans the   
                                    abstract's outline and has no empty cell       length
 =================================  =============================================  =======================================
 
-The targets are ``make handoff-case-lef``, ``make handoff-case-timing`` and
-``make handoff-case-gds``, or ``make handoff-case`` for all three.
+The targets are ``make handoff-case-lef``, ``make handoff-case-antenna``,
+``make handoff-case-timing`` and ``make handoff-case-gds``, or ``make
+handoff-case`` for all four.
 
 9 Models and estimates
 ======================
@@ -481,7 +486,8 @@ meet the chip's wires in the same way.
   on the record (signoff-7, release-1.0). Both fail the release bars.
 * The sign-off command's density check: its DRC run on the top's GDS
   passes but notes that density was not checked (signoff-5 to signoff-7).
-* Antenna values in the hand-off abstracts: neither level's LEF carries
-  ANTENNAGATEAREA or ANTENNADIFFAREA on its pins.
+* Antenna partial metal areas in the hand-off abstracts: each pin carries
+  the gate and diffusion areas behind it, but not the level's own wire to
+  them (ANTENNAPARTIALMETALAREA).
 * DRC and LVS of the hand-off layouts apart from sign-off's runs on the
   same GDS.

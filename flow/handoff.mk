@@ -39,6 +39,7 @@ HANDOFF_SRAM_typ   = $(HANDOFF_SRAM_KIT)/lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib
 HANDOFF_SRAM_fast  = $(HANDOFF_SRAM_KIT)/lib/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib
 
 HANDOFF_CELL_LEFS = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef
+HANDOFF_ANTENNA_LEFS = $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef
 
 # ============================================================================
 # Views of a level
@@ -109,9 +110,13 @@ $(TILE_HANDOFF)/tcd_tile.%.sdc: $(TCD_ROOT)/constraints/tcd_tile.%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
+# The abstract gets the antenna values of its pins (scripts/handoff_antenna.py)
 $(TILE_HANDOFF)/tcd_tile.v $(TILE_HANDOFF)/tcd_tile.lef &: $(HANDOFF_TILE_RESULTS)/6_final.odb
-	$(call handoff_session,HANDOFF_ODB=$< HANDOFF_NETLIST=$(@D)/tcd_tile.v HANDOFF_LEF=$(@D)/tcd_tile.lef \
+	$(call handoff_session,HANDOFF_ODB=$< HANDOFF_NETLIST=$(@D)/tcd_tile.v HANDOFF_LEF=$(@D)/work/tcd_tile.abstract.lef \
+	  HANDOFF_PORTS=$(@D)/work/tcd_tile.ports.tsv \
 	  $(HANDOFF_OPENROAD) $(TCD_ROOT)/scripts/handoff_netlist.tcl,$(@D)/work/netlist.log)
+	$(call handoff_session,python3 $(TCD_ROOT)/scripts/handoff_antenna.py $(@D)/work/tcd_tile.abstract.lef \
+	  $(@D)/work/tcd_tile.ports.tsv $(@D)/tcd_tile.lef $(HANDOFF_ANTENNA_LEFS),$(@D)/work/antenna.log)
 
 $(TILE_HANDOFF)/tcd_tile_%.spef: $(HANDOFF_TILE_RESULTS)/6_final.odb
 	$(call handoff_session,HANDOFF_ODB=$< HANDOFF_CORNER=$* HANDOFF_SPEF=$@ \
@@ -170,9 +175,13 @@ $(TOP_HANDOFF)/tcd_top.%.sdc: $(TCD_ROOT)/constraints/tcd_top.%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/tcd_top.v $(TOP_HANDOFF)/tcd_top.lef &: $(HANDOFF_TOP_RESULTS)/6_final.odb
-	$(call handoff_session,HANDOFF_ODB=$< HANDOFF_NETLIST=$(@D)/tcd_top.v HANDOFF_LEF=$(@D)/tcd_top.lef \
+$(TOP_HANDOFF)/tcd_top.v $(TOP_HANDOFF)/tcd_top.lef &: $(HANDOFF_TOP_RESULTS)/6_final.odb $(TILE_HANDOFF)/tcd_tile.lef
+	$(call handoff_session,HANDOFF_ODB=$< HANDOFF_NETLIST=$(@D)/tcd_top.v HANDOFF_LEF=$(@D)/work/tcd_top.abstract.lef \
+	  HANDOFF_PORTS=$(@D)/work/tcd_top.ports.tsv \
 	  $(HANDOFF_OPENROAD) $(TCD_ROOT)/scripts/handoff_netlist.tcl,$(@D)/work/netlist.log)
+	$(call handoff_session,python3 $(TCD_ROOT)/scripts/handoff_antenna.py $(@D)/work/tcd_top.abstract.lef \
+	  $(@D)/work/tcd_top.ports.tsv $(@D)/tcd_top.lef $(HANDOFF_ANTENNA_LEFS) \
+	  $(HANDOFF_SRAM_KIT)/lef/$(HANDOFF_SRAM).lef $(TILE_HANDOFF)/tcd_tile.lef,$(@D)/work/antenna.log)
 
 $(TOP_HANDOFF)/tcd_top_%.spef: $(HANDOFF_TOP_RESULTS)/6_final.odb
 	$(call handoff_session,HANDOFF_ODB=$< HANDOFF_CORNER=$* HANDOFF_SPEF=$@ \
@@ -221,7 +230,7 @@ $(TOP_HANDOFF)/work/read_gds.log: $(TOP_HANDOFF)/tcd_top.gds $(TOP_HANDOFF)/tcd_
 # reason that the copy was broken for.
 HANDOFF_CASE = $(TILE_HANDOFF)/work/case
 
-handoff-case: handoff-case-lef handoff-case-timing handoff-case-gds
+handoff-case: handoff-case-lef handoff-case-antenna handoff-case-timing handoff-case-gds
 
 # The abstract without its enable pin
 handoff-case-lef: $(TILE_HANDOFF)/tcd_tile.lef $(TILE_HANDOFF)/tcd_tile.v
@@ -235,6 +244,19 @@ handoff-case-lef: $(TILE_HANDOFF)/tcd_tile.lef $(TILE_HANDOFF)/tcd_tile.v
 	grep -q '^HANDOFF READ FAILED: .*port enable has no pin' $(HANDOFF_CASE)/read_lef.log || \
 	  { echo "handoff-case-lef: failed for another reason"; exit 1; }; \
 	echo "handoff-case-lef: the missing pin was caught"
+
+# The abstract without its antenna values
+handoff-case-antenna: $(TILE_HANDOFF)/tcd_tile.lef $(TILE_HANDOFF)/tcd_tile.v
+	mkdir -p $(HANDOFF_CASE)
+	sed '/ANTENNA/d' $(TILE_HANDOFF)/tcd_tile.lef > $(HANDOFF_CASE)/tcd_tile.lef
+	HANDOFF_LEVEL=tcd_tile HANDOFF_LEFS="$(HANDOFF_CELL_LEFS)" \
+	HANDOFF_LEF=$(HANDOFF_CASE)/tcd_tile.lef HANDOFF_NETLIST=$(TILE_HANDOFF)/tcd_tile.v \
+	  $(HANDOFF_OPENROAD) $(TCD_ROOT)/scripts/handoff_read_lef.tcl > $(HANDOFF_CASE)/read_lef_antenna.log 2>&1; \
+	status=$$?; tail -n 1 $(HANDOFF_CASE)/read_lef_antenna.log; \
+	if [ $$status -eq 0 ]; then echo "handoff-case-antenna: the abstract without antenna values passed"; exit 1; fi; \
+	grep -q '^HANDOFF READ FAILED: .*no antenna gate area' $(HANDOFF_CASE)/read_lef_antenna.log || \
+	  { echo "handoff-case-antenna: failed for another reason"; exit 1; }; \
+	echo "handoff-case-antenna: the missing antenna values were caught"
 
 # The slow SPEF with the enable net renamed
 handoff-case-timing: $(call handoff_views,$(TILE_HANDOFF),tcd_tile)

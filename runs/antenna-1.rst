@@ -168,3 +168,10 @@ Still open
   did not need it.
 - The strict check takes 13 to 25 minutes on the top; it runs in ``make
   signoff`` beside the top's sign-off run.
+- The hand-off abstracts of both levels now carry each signal pin's gate
+  and diffusion area (``scripts/handoff_antenna.py``; 56 of the tile's
+  pins and 77 of the top's have a gate area), read back by ``make
+  handoff`` and shown failing on the tile's abstract with the values taken
+  out (``make handoff-case-antenna``). They give no partial metal area for
+  the level's own wire. The tile's abstract that the top's flow reads is
+  the flow's own, without these values.

@@ -61,6 +61,13 @@ foreach port [$block getBTerms] {
   lassign [dict get $pins $name] type direction shapes
   if {$direction ne [$port getIoType]} { lappend mismatches "pin $name is $direction, in the netlist [$port getIoType]" }
   if {$shapes == 0} { lappend mismatches "pin $name has no shape" }
+  # An input that reaches a gate inside carries that gate's area, so that
+  # the next level's antenna check sees it
+  set net [$port getNet]
+  if {$direction eq "INPUT" && $net ne "NULL" && [llength [$net getITerms]] > 0
+      && ![[$abstract findMTerm $name] hasDefaultAntennaModel]} {
+    lappend mismatches "pin $name has no antenna gate area"
+  }
   dict unset pins $name
 }
 foreach supply {POWER GROUND} {

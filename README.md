@@ -113,10 +113,10 @@ Other targets: `make tile-place`, `make top-place` (flow to placement of each
 level), `make tile-final`, `make top-final` (each level to GDS), `make
 signoff` (both levels from a clean checkout to GDS, then the sign-off command
 on each and the project's own scripts: flat timing, clock skew and insertion,
-scan shift simulation, the floorplan check and the strict antenna check), `make handoff` (GDS, LEF,
-Liberty per corner, netlist, SPEF per corner, SDC per mode and timing
-reports; `make handoff-case` shows each read-back failing on a broken
-copy), `make tile-eco` and `make top-eco` (a repair round on a routed
+scan shift simulation, the floorplan check and the strict antenna check), `make handoff` (GDS, LEF
+with each pin's antenna gate and diffusion area, Liberty per corner,
+netlist, SPEF per corner, SDC per mode and timing reports; `make
+handoff-case` shows each read-back failing on a broken copy), `make tile-eco` and `make top-eco` (a repair round on a routed
 level; the top's, which also buffers long SRAM pin nets and bare ports
 and repairs the antennas behind the tile's pins, is the database that
 `make signoff`, the project's scripts and the hand-off read;
