@@ -89,6 +89,13 @@ Script                          Result                                          
 The hand-off views of the top were written again from eco-6 (``make
 handoff-top``); see the integration notes, section 10.
 
+Repeat: ``make top-eco-round`` ran again on the same base database and
+the same eight threads, after this record's runs. Its DEF, netlist and
+fill-stage constraints are byte for byte those of the first round, and its
+SPEF too apart from the ``*DATE`` line; its final slack line is the same.
+The GDS file differs (the merge writes a new file each time; its layout
+was not compared).
+
 Not run here: ``make signoff`` from a clean checkout with an empty build
 folder (last done for release 1.0 on eco-3, 219 minutes to the top's GDS
 and 89 minutes of sign-off), the tile's sign-off run, and the release
