@@ -41,12 +41,12 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 
-# Decisions from the top's ACS
-set_input_delay {*}$at_clk -max 1.4 [get_ports {acs_decision[*]}]
+# Decisions from the hub's copies
+set_input_delay {*}$at_clk -max 1.47 [get_ports {acs_decision[*]}]
 set_input_delay {*}$at_clk -min 0.0 [get_ports {acs_decision[*]}]
 
-# Candidates to the top's select, required at the pin 5.8 ns after the clock
-set_output_delay {*}$at_clk -max [expr {$period - $setup_uncertainty - 5.8}] [get_ports {cand_metric_a[*] cand_metric_b[*]}]
+# Candidates to the hub's registers, required at the pin 5.67 ns after the clock
+set_output_delay {*}$at_clk -max [expr {$period - $setup_uncertainty - 5.67}] [get_ports {cand_metric_a[*] cand_metric_b[*]}]
 set_output_delay {*}$at_clk -min 0.0                                          [get_ports {cand_metric_a[*] cand_metric_b[*]}]
 
 # Sample from the pair's feeder register into the tile's sample copies

@@ -384,47 +384,50 @@ the ACS and the registered path metrics take most of it.
 6 Floorplan
 ===========
 
-The outline is a 1.60:1 rectangle, long west to east, derived from the tile.
-At 8 taps the synthesized tile with scan flops takes 214,700 um2. The first
-outline, a tile of 499.20 x 763.56 um, held it at the 58% starting figure,
-but placement buffers and the clock tree took the tile to 78%, and global
-routing overflowed on Metal3, then the tile's only horizontal signal layer.
-With the partial tails of section 3 the frozen netlist takes 242,497 um2
-with scan flops. At the 58% starting figure that is a tile of 537.60 x
-793.80 um, and on Metal2 to Metal4 its global route did not converge in
-five placements and layer settings, with 1,100 to 3,600 congested gcells,
-most of them in the survivor and coefficient cells (tile-16). The tile is
-therefore 537.60 x 861.84 um, which starts at 51% of its core by the
-floorplan check's count and routes at 65% (tile-15). The four tiles stand
-in one row along the north side, 29.76 um apart.
-Tiles 0 and 1 are placed R0 and tiles 2 and 3 MY, so that each tile's pin
-block, at the east end of its south edge, faces the middle of the die.
+The outline is the 2,259.84 x 1,413.72 um rectangle (1.60:1, 3.195 mm2)
+fixed at the RTL freeze. Inside it the four tiles stand in two rows, tiles 0
+and 1 along the north edge and tiles 2 and 3 along the south edge, with the
+strip of the top's own logic and the SRAMs between the rows. The tiles are
+placed R0, MY, MX and R180, so that the pin block of each, at the east end
+of its south edge as drawn, faces the strip at the middle of the die.
 
-The strip below the tiles holds the top's own logic and the SRAMs. The top's
-own cells came to 42,292 at the first synthesis (490,000 um2 with scan flops),
-so the strip's core is 529.20 um tall, not the 400 um of the first estimate. The die is
-2,259.84 x 1,413.72 um, or 3.19 mm2. The following table gives the regions of
-the strip.
+The rows are chosen by the distances of section 9.4. The ACS loop's
+registers sit at one hub in the middle of the strip, and every crossing to
+a tile then runs between the hub and a pin block. With the first floorplan,
+one row of 537.60 um wide tiles along the north edge, the pin blocks of
+tiles 0 and 3 stood about 1,180 um apart, and the loop's worst path ran
+1,060 um from pair 3's candidate select to tile 0's decision copy
+(signoff-7). With two rows, each pin edge lies 310 um from the die's centre
+line, and the corner end of each pin block 15 um from the centre in x.
+
+The tile is as wide as the two tiles of a row and their channel allow in
+the core, (2,239.68 - 29.76) / 2 = 1,104.96 um, and as tall as its
+synthesized cells at the 58% starting figure need. The channel between the
+tiles of a row is 29.76 um. The clock, reset and scan pins of the south edge
+enter through the channel between tiles 2 and 3, where their 52 pins take
+Metal2 and Metal4 in turn, 0.96 um apart on each layer, within 25 um.
+
+The following table gives the regions of the strip.
 
 =====================  ======================================================
 Region                 Contents
 =====================  ======================================================
-south edge, west end   SRAMs of pairs 0 and 1, flipped (MX) so that their
-                       pins face north, 19.68 um apart
-south edge, east end   SRAMs of pairs 2 and 3, likewise
-middle                 candidate registers, select, subset metrics and ACS,
-                       below the pin blocks of tiles 1 and 2; the clock,
-                       reset and test pins enter at the middle of the south
-                       edge. The loop's registers are drawn there after the
-                       first global placement and held while it runs again
-above the west SRAMs   feeders, sample delay, LMS engine and window control
-above the east SRAMs   output selection, decision registers, ring segment
+west end               SRAMs of pairs 0 and 2, the north one as drawn and
+                       the south one flipped (MX), so that their pins face
+                       the strip's middle row
+east end               SRAMs of pairs 1 and 3, likewise
+middle (hub)           candidate registers, select, subset metrics and ACS,
+                       between the four pin blocks. The loop's registers are
+                       drawn there after the first global placement and held
+                       while it runs again
+west of the hub        feeders, sample delay, LMS engine and window control
+east of the hub        output selection, decision registers, ring segment
 =====================  ======================================================
 
-Each pair's sample register is placed beside its tile's pin block, so that
+Each pair's sample register is placed near its tile's pin block, so that
 the sample reaches the tile early in the cycle (section 9). Samples, valid
 and the ring inputs enter on the west edge, decisions and ``ring_out`` leave
-on the east edge, both in the height of the strip above the SRAMs.
+on the east edge, both at the height of the strip's middle.
 
 Tiles route signals on Metal2 to Metal4 and carry their grid on Metal1,
 Metal4 and Metal5, with their supply pins on the Metal5 straps. The top
@@ -590,43 +593,79 @@ period.
 9.4 Tile ports
 --------------
 
-The tile's budgets follow from the plan's boundary budgets, derived here.
-Each crossing between the top and a tile totals at most 6.2 ns, which leaves
-the 0.22 ns uncertainty, the 5% derate and 0.3 ns of register offset from the
-mean. The uncertainty is therefore counted once, at the capturing register of
-the whole crossing.
+Each crossing between a register of the top and a register of a tile is one
+clock cycle. Its data path runs from the launching register's clock pin to
+the capturing register's D pin, and its budget, the crossing total, is what
+the period leaves after the terms in the following table, at the slow
+corner.
+
+=====================================================================  =========
+Term                                                                   ns
+=====================================================================  =========
+Period                                                                 7.27
+Setup uncertainty                                                      -0.22
+Setup of the capturing scan flop (``sg13g2_sdfrbpq_1``)               -0.38
+Offset of either register's clock from the mean arrival                -0.30
+5% derate on the clock branches that the two registers do not share    -0.33
+Left for the data path with its own 5% derate                          6.04
+Crossing total, before the data path's derate (6.04 / 1.05)            5.75
+=====================================================================  =========
+
+The unshared branches are the hub's branch below the root, about 3.5 ns at
+the slow corner, and the tile pin's branch with the tile's own tree, about
+3.2 ns. Their late and early derates together take 0.33 ns. The setup is
+that of the worst path of signoff-7 (0.349 ns) with room for a slower input
+slew.
+
+Each crossing is shared between the top and the tile as follows.
+
+=====================================  ==========================================  ======  ======
+Crossing                               Top's share                                 Top     Tile
+=====================================  ==========================================  ======  ======
+Hub's decision copy to the tile        clock to output and up to 400 um of wire    0.80    4.95
+                                       to the ``acs_decision`` pin
+Tile's candidate to the hub            up to 400 um of wire from the               0.35    5.40
+                                       ``cand_metric`` pin to the candidate
+                                       register
+=====================================  ==========================================  ======  ======
+
+The tile's own timer adds its own setup, uncertainty, derates and register
+offsets to the tile's share. Its constraints therefore carry the top's share
+with its derate, plus the offset and the unshared derate that only the top
+sees. For the decisions that is 1.05 x 0.80 + 0.30 + 0.33 = 1.47 ns of
+input delay. For the candidates the output delay is the period less the
+uncertainty less the tile's derated share, 7.27 - 0.22 - 1.05 x 5.40 = 1.38
+ns, so the candidates are required at the pin 5.67 ns after the clock. The
+two figures replace the 1.4 ns and 5.8 ns of the first budget, which
+counted neither the setup nor the unshared derate.
 
 An input budget is the time by which the top delivers the signal to the
 tile's pin, and it is written as the input delay. An output budget is the
-time by which the tile must deliver the signal to its pin. The tile's own
-timer subtracts the uncertainty from the required time, so the output delay
-is the period less the uncertainty less the budget:
+time by which the tile must deliver the signal to its pin, and the output
+delay is the period less the uncertainty less the budget:
 
    output delay = 7.27 ns - 0.22 ns - budget
-
-The tile's paths are derated by 5% within that budget, which is stricter
-than the specification's row, where the derate is part of the margin.
 
 The following table gives the tile's budgets and the delays written for
 them.
 
-============================================================== ==== ============================= ============= ========
-Ports                                                          Dir  Budget                        max (ns)      min (ns)
-============================================================== ==== ============================= ============= ========
-``acs_decision``                                               in   at the pin by 1.4 ns          1.4           0.0
-``cand_metric_a``, ``cand_metric_b``                           out  required at the pin by 5.8 ns 1.25          0.0
-``sample``                                                     in   at the pin by 1.6 ns          1.6           0.0
-``enable``                                                     in   at the pin by 4.1 ns          4.1           0.0
-``oldest_symbol``                                              out  at the pin by 2.0 ns          5.05          0.0
-``coef_addr``, ``coef_wdata``, ``coef_write``, ``coef_commit`` in   at the pin by 2.0 ns          2.0           0.0
-``coef_rdata``                                                 out  at the pin by 4.2 ns          2.85          0.0
-``rst_n``                                                      in   at the pin by 3.0 ns          3.0           0.0
-``scan_in``, ``scan_out``                                      both 40% of the period             2.908 or 16.0 0.0
-============================================================== ==== ============================= ============= ========
+============================================================== ==== ============================== ============= ========
+Ports                                                          Dir  Budget                         max (ns)      min (ns)
+============================================================== ==== ============================== ============= ========
+``acs_decision``                                               in   at the pin by 1.47 ns          1.47          0.0
+``cand_metric_a``, ``cand_metric_b``                           out  required at the pin by 5.67 ns 1.38          0.0
+``sample``                                                     in   at the pin by 1.6 ns           1.6           0.0
+``enable``                                                     in   at the pin by 4.1 ns           4.1           0.0
+``oldest_symbol``                                              out  at the pin by 2.0 ns           5.05          0.0
+``coef_addr``, ``coef_wdata``, ``coef_write``, ``coef_commit`` in   at the pin by 2.0 ns           2.0           0.0
+``coef_rdata``                                                 out  at the pin by 4.2 ns           2.85          0.0
+``rst_n``                                                      in   at the pin by 3.0 ns           3.0           0.0
+``scan_in``, ``scan_out``                                      both 40% of the period              2.908 or 16.0 0.0
+============================================================== ==== ============================== ============= ========
 
-The candidate budget of 5.8 ns is the 6.2 ns row less 0.4 ns of wire in the
-top from the tile's pin to the candidate registers. The pin-to-pin part from
-``acs_decision`` is then 5.8 - 1.4 = 4.4 ns, as the specification gives it.
+The top's shares hold only if the hub's registers lie within 400 um of the
+tiles' ``acs_decision`` and ``cand_metric`` pins, which the floorplan of
+section 6 gives.
 
 The ``enable`` budget is checked at each clock gate's GATE pin against that
 gate's own clock, which leads its registers. The timer does this unaided,

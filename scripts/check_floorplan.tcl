@@ -140,25 +140,27 @@ if {$level eq "top"} {
   set srams [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
   set wrong {}
   set bare  {}
-  foreach inst $srams {
-    if {[$inst getOrient] ne "MX"} { lappend wrong "[$inst getName]:[$inst getOrient]" }
+  # The north SRAMs as drawn, the south ones flipped, pins to the strip
+  foreach inst $srams orient {R0 R0 MX MX} {
+    if {[$inst getOrient] ne $orient} { lappend wrong "[$inst getName]:[$inst getOrient]" }
     if {![has_keep_out [$inst getBBox] 5.0]} { lappend bare [$inst getName] }
   }
   result [expr {[llength $srams] == 4 && [llength $wrong] == 0}] sram_orientation \
-    "[llength $srams] SRAMs, not MX: $wrong"
+    "[llength $srams] SRAMs, misoriented: $wrong"
   result [expr {[llength $bare] == 0}] sram_keep_outs "without a 5 um keep-out: $bare"
 
-  # Tiles 0 and 1 as drawn, 2 and 3 mirrored, plain channels of at most 30 um
+  # Tiles 0 and 1 north, 2 and 3 south, each pin block toward the die's
+  # middle, plain channels of at most 30 um within each row
   set tiles [instances_of tcd_tile]
   set wrong {}
-  foreach inst $tiles orient {R0 R0 MY MY} {
+  foreach inst $tiles orient {R0 MY MX R180} {
     if {[$inst getOrient] ne $orient} { lappend wrong "[$inst getName]:[$inst getOrient]" }
   }
   result [expr {[llength $tiles] == 4 && [llength $wrong] == 0}] tile_orientation \
     "[llength $tiles] tiles, misoriented: $wrong"
 
   set widest 0.0
-  foreach left [lrange $tiles 0 2] right [lrange $tiles 1 3] {
+  foreach left [lmap index {0 2} { lindex $tiles $index }] right [lmap index {1 3} { lindex $tiles $index }] {
     set widest [expr {max($widest, [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]])}]
   }
   set bare {}

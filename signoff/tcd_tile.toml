@@ -27,8 +27,8 @@ sdc  = ["constraints/tcd_tile.shift.sdc"]
 name      = ["*"]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
-input_ns  = [0.0, 1.4]
-output_ns = [0.0, 1.25]
+input_ns  = [0.0, 1.47]
+output_ns = [0.0, 1.38]
 
 [[timing.port]]
 name     = ["sample*"]
@@ -60,7 +60,7 @@ output_ns = [0.0, 2.85]        # at the pin 4.2 ns after the clock
 [[timing.port]]
 name      = ["cand_metric_a*", "cand_metric_b*"]
 modes     = ["shift"]
-output_ns = [0.0, 33.98]
+output_ns = [0.0, 34.11]
 
 [[timing.port]]
 name      = ["oldest_symbol*"]

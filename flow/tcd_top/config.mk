@@ -91,7 +91,7 @@ export MAX_ROUTING_LAYER  = Metal5
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY          = 0.70
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -107,6 +107,11 @@ export TCD_LOOP_THREADS                  = 3
 export POST_RESIZE_TCL                   = $(TCD_FLOW)/common/connect.tcl
 export POST_DETAIL_PLACE_TCL             = $(TCD_FLOW)/common/place_repair.tcl
 export TCD_REPAIR_BUFFERING              = 1
+
+# The tiles' enable pins hang on a trunk of their own from the port buffer,
+# a buffer every 250 um, and the top's own gates on one buffer beside it.
+export TCD_ENABLE_BUFFER  = sg13g2_buf_8
+export TCD_ENABLE_SPACING = 250
 
 # ============================================================================
 # Clock tree and repair

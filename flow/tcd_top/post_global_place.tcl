@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
-# post_global_place.tcl : ACS loop in the middle, then scan chains
+# post_global_place.tcl : ACS loop, enable branches, scan chains
 # ----------------------------------------------------------------------------
 
 source $::env(TCD_FLOW)/tcd_top/loop.tcl
+source $::env(TCD_FLOW)/tcd_top/enable_tree.tcl
 source $::env(TCD_FLOW)/tcd_top/stitch.tcl
