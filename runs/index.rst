@@ -103,6 +103,8 @@ eco-5      tcd_top   same, reach 40 um (sign-off;      -2.256    -806.8    +0.01
 eco-6      tcd_top   ECO round with the tile's inputs  -1.82     -563.1    +0.045    ..                     0                 ..                       antenna-1.rst
                      given a gate area (flow)
 signoff-7  tcd_top   whole sign-off run on eco-6       -2.23     -796.9    +0.026    0                      ..                626,382 (85.9%)          signoff-7.rst
+model-1    tcd_top   placement model on top-20's       -1.68     -721.3    ..        ..                     ..                ..                       model-1.rst
+                     3_place (timing sessions only)
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
@@ -123,7 +125,9 @@ items. The strict antenna check and the repair rounds that answer it are in
 ``antenna-1.rst``; the current repair round (eco-6, picture
 ``eco-6_final.png``) and its whole sign-off run are in ``signoff-7.rst``.
 The ACS loop alone with its compare in carry-save form is in
-``acs-loop-2.rst``.
+``acs-loop-2.rst``. Where the top's slack goes from placement to sign-off,
+by class of path, and the placement model of the tree and the routed
+wires (``flow/common/place_model.tcl``) are in ``model-1.rst``.
 
 2 Function runs
 ===============
