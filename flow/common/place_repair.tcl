@@ -5,6 +5,9 @@
 # The resizer's own buffering strings rebuffer chains that legalization then
 # pulls apart, which made the tile 0.85 ns worse than placement alone. This
 # round sizes and swaps cells only, so the legalized result keeps its gain.
+if {[info exists ::env(PRE_RESIZE_TCL)] && $::env(PRE_RESIZE_TCL) ne ""} {
+  source $::env(PRE_RESIZE_TCL)
+}
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering -repair_tns 100 -verbose
 

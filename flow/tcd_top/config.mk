@@ -92,6 +92,16 @@ export MAX_ROUTING_LAYER  = Metal5
 # ============================================================================
 
 export PLACE_DENSITY          = 0.60
+
+# Placement and its repair see the tree and the routed wires through a
+# model (runs/model-1.rst): the long nets' extracted resistance and
+# capacitance per estimated um, and extra setup uncertainty for the derates
+# and skew of the tree, by the capture pins' kind.
+export PRE_GLOBAL_PLACE_TCL        = $(TCD_FLOW)/common/place_model.tcl
+export PRE_RESIZE_TCL              = $(TCD_FLOW)/common/place_model.tcl
+export TCD_MODEL_WIRE_RC           = 1.33e-3 2.44e-4
+export TCD_MODEL_SETUP_UNCERTAINTY = 0.43
+export TCD_MODEL_PIN_UNCERTAINTY   = *u_gate/CLK 0.92 u_select.g_pair*.u_candidate.q*/CLK 0.46 u_tile*/clk 0.60 u_acs.*_DFF_*/CLK 0.22
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -130,6 +140,8 @@ export HOLD_SLACK_MARGIN      = 0.05
 # (top-20).
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TCD_FLOW)/tcd_top/hub_clock.tcl
+export TCD_HUB_CLOCK_BUFFER   = sg13g2_buf_8
 export POST_CTS_TCL           = $(TCD_FLOW)/tcd_top/cts.tcl
 
 # Each tile's clock pin gets its own branch from the root, a buffer every

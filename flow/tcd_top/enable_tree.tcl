@@ -2,9 +2,9 @@
 # enable_tree.tcl : direct enable branches to the tiles
 # ----------------------------------------------------------------------------
 
-# The tiles' enable pins are the critical leaves of the enable, so they get a
-# trunk of their own from the port's buffer, held from repair, and the top's
-# own gates hang on one buffer beside it, which repair then fans out. The
+# The tiles' enable pins are the critical leaves of the enable, so they get
+# direct branches from a spine of buffers held from repair, and the top's own
+# gates hang on local drivers along it, which repair then fans out. The
 # minimum delay of zero needs no balance between the two for hold.
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
@@ -22,7 +22,8 @@ proc stage {name master source x y} {
   return $net
 }
 
-# Buffers spaced evenly on the L from one point to another, along x first
+# Buffers spaced evenly on the L from one point to another, along x first,
+# their nets listed in ::enable_branch_nets
 proc chain {prefix source from_x from_y to_x to_y} {
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set count  [expr {max(1, int(round(double($length) / $::enable_spacing)))}]
@@ -37,6 +38,7 @@ proc chain {prefix source from_x from_y to_x to_y} {
       set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run_x)}]
     }
     set source [stage "${prefix}_$index" $::enable_buffer $source $x $y]
+    lappend ::enable_branch_nets $source
   }
   return $source
 }
@@ -85,18 +87,26 @@ foreach iterm [loads_of $enable_net] {
 if {[llength $tile_pins] != 4} { error "enable_tree: [llength $tile_pins] tile enable pins found" }
 
 # ============================================================================
-# Branches
+# Spine and branches
 # ============================================================================
 
-# The trunk runs to the middle of the four pin blocks, and each tile's branch
-# leaves it there.
+# The spine runs east from the port along the strip's middle, a buffer every
+# spacing at most, to the farthest load. Every load other than a tile pin hangs on a
+# local driver beside the spine buffer nearest to it in x, which repair then
+# fans out.
 set hub_x 0
 set hub_y 0
+set far_x 0
 foreach iterm $tile_pins {
   lassign [$iterm getAvgXY] found x y
   if {!$found} { error "enable_tree: [[$iterm getInst] getName]/enable has no shape" }
   set hub_x [expr {$hub_x + $x / 4.0}]
   set hub_y [expr {$hub_y + $y / 4.0}]
+  set far_x [expr {max($far_x, $x)}]
+}
+foreach iterm $gate_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set far_x [expr {max($far_x, $x)}]
 }
 
 foreach iterm [concat $tile_pins $gate_pins] { $iterm disconnect }
@@ -108,28 +118,56 @@ foreach inst $::enable_old_buffers {
   if {$net ne "NULL"} { odb::dbNet_destroy $net }
 }
 
-set trunk [chain enable_trunk $enable_net $head_x $head_y $hub_x $hub_y]
-set held  [list $enable_net $trunk]
+# The port buffer drives the spine alone
+$head swapMaster $::enable_buffer
+
+# One spine buffer stands at the hub, in the middle of the four pin blocks,
+# so that each tile's branch leaves there and runs straight to its pin.
+set stops {}
+set west_count [expr {max(1, int(ceil(double($hub_x - $head_x) / $::enable_spacing)))}]
+for {set index 1} {$index <= $west_count} {incr index} {
+  lappend stops [expr {$head_x + double($index) / $west_count * ($hub_x - $head_x)}]
+}
+set east_count [expr {int(ceil(double($far_x - $hub_x) / $::enable_spacing))}]
+for {set index 1} {$index <= $east_count} {incr index} {
+  lappend stops [expr {$hub_x + double($index) / $east_count * ($far_x - $hub_x)}]
+}
+set count  [llength $stops]
+set source $enable_net
+set held   [list $enable_net]
+set taps   {}
+set index  0
+foreach x $stops {
+  incr index
+  set source [stage "enable_spine_$index" $::enable_buffer $source $x $hub_y]
+  lappend held $source
+  lappend taps [list $x $source]
+  if {$index == $west_count} { set hub_net $source }
+}
+
 foreach iterm $tile_pins {
   lassign [$iterm getAvgXY] found x y
-  set tip [chain "enable_[[$iterm getInst] getName]" $trunk $hub_x $hub_y $x $y]
+  set ::enable_branch_nets {}
+  set tip [chain "enable_[[$iterm getInst] getName]" $hub_net $hub_x $hub_y $x $y]
   $iterm connect $tip
-  lappend held $tip
+  set held [concat $held $::enable_branch_nets]
 }
 
-# The top's own gates, fanned out by repair
-set gates [stage enable_top $::enable_buffer $enable_net $head_x $head_y]
-foreach iterm $gate_pins { $iterm connect $gates }
-
-# The trunk and the branches are kept as built
-set branch_insts {}
-foreach net $held {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match enable_* [$inst getName]]} { lappend branch_insts [$inst getName] }
+# Every other load on the local driver of its nearest spine buffer
+set locals [dict create]
+foreach iterm $gate_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set best [lindex [lsort -real -index 0 [lmap tap $taps { list [expr {abs([lindex $tap 0] - $x)}] [lindex $tap 0] [lindex $tap 1] }]] 0]
+  lassign $best -> tap_x tap_net
+  set key [$tap_net getName]
+  if {![dict exists $locals $key]} {
+    dict set locals $key [stage "enable_local_[dict size $locals]" $::enable_buffer $tap_net $tap_x $hub_y]
   }
+  $iterm connect [dict get $locals $key]
 }
+
+# The spine and the tile branches are kept as built
 set_dont_touch [get_nets [lmap net $held { $net getName }]]
 global_connect
-puts "enable_tree: [llength $tile_pins] tile pins on a trunk of [llength [lsort -unique $branch_insts]] buffers, [llength $gate_pins] other loads on enable_top"
+puts "enable_tree: spine of $count buffers to x = [expr {$far_x / 1000.0}] um, 4 tile branches, [llength $gate_pins] other loads on [dict size $locals] local drivers"
 estimate_parasitics -placement
