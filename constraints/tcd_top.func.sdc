@@ -84,6 +84,14 @@ set_output_delay {*}$at_ring -min 0.0                     $ring_scan_out
 # hold check against an unrelated edge has no meaning.
 set_max_delay 7.27 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Proof of the hold exception. test_mode at 0 selects the second stage at
+# each reset mux and disables the pin's arc through it (A1 -> X, Disabled
+# by constant), so the pins reach only the RESET_B pins of both stages of
+# the two reset synchronizers. A release too close to the clock leaves the
+# first stage late or metastable for one cycle, which the second stage
+# absorbs, and the second stage's D is still the first stage's reset 0 at
+# that edge. Without this line, at slow and fast (exceptions-1):
+#   removal at RESET_B, 4 pins  +0.037  -0.057 ns  u_reset_sync.stage1
 
 # Each reset is launched from its own clock's edge, so that the bound above
 # counts the path alone.
@@ -102,3 +110,13 @@ set_max_delay 7.27 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_max_delay 7.27 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# These two cross between unrelated clocks, so they drop no hold check
+# inside one clock, and the crossing check holds each path to its scheme.
+# From ring_clk they reach the 27 g_core_command flops and the request and
+# ring-ready first stages. From clk they reach the 32 g_ring_result flops,
+# the 32 segment flops behind the response mux that the synchronized
+# acknowledge selects, the acknowledge and core-ready first stages, and
+# chain 23's SCD pin at u_ring.u_acknowledge_sync.q, unused in func. Without
+# them, at slow and fast (exceptions-1):
+#   hold from ring_clk to clk, 29 D pins        -2.158  -0.945 ns
+#   hold from clk to ring_clk, 66 D and 1 SCD   +2.622  +1.088 ns

@@ -85,6 +85,18 @@ set_output_delay {*}$at_ring -min 0.0  $ring_scan_out
 # assertion is bounded to half a shift cycle and its hold check is dropped.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Proof of the hold exception. test_mode at 1 selects each pin at its reset
+# mux, so the pins reach 3,282 RESET_B pins, the tiles' rst_n and the D pins
+# of the two ready synchronizers' first stages. The tester changes a reset
+# only with the clocks stopped or at a falling edge, as the scan shift
+# simulation does, so each change lands at least half a shift cycle from a
+# rising edge, while the dropped checks count from the rising edge. The two
+# D pins carry no data either, since scan_en at 1 holds their SCE at 1, as
+# at the ring's flops below. Without this line, at slow and fast
+# (exceptions-1):
+#   removal at RESET_B, 3282 pins  +0.037  -0.057 ns  u_reset_sync.stage1
+#   hold at the tiles' rst_n       +1.449  +0.428 ns
+#   hold at D, 2 pins              -1.491  -0.764 ns  u_ring.u_ring_ready_sync.stage1
 
 # Each reset is launched from its own clock's edge, so that the bound above
 # counts the path alone.
@@ -103,6 +115,18 @@ set_input_delay {*}$at_ring 0.0 [get_ports ring_rst_n]
 # touched.
 set_max_delay 7.27 -ignore_clock_latency -from [get_cells {u_ring.g_held_command*}] -to [get_cells {u_ring.g_core_command*}]
 set_false_path -hold -from [get_cells {u_ring.g_held_command*}] -to [get_cells {u_ring.g_core_command*}]
+# Proof of the hold exception. Case analysis holds scan_en at 1, and the
+# constant reaches SCE of all 27 g_core_command flops (sg13g2_sdfrbpq, next
+# state SCE*SCD + !SCE*D), whose clock gates scan_en also holds open. Each
+# flop therefore captures SCD every shift cycle, and its D is never sampled.
+# Each D is driven by its own bit of g_held_command alone and each SCD by a
+# core flop, so the line drops the 27 D checks and no scan check. OpenSTA
+# keeps the D checks, which the Liberty gives no condition, and disables the
+# functional clock-to-Q arc (report_edges on held[17], slow and fast):
+#   CLK -> Q Reg Clk to Q   Condition: !SCE   Disabled by constant
+#   CLK -> Q Reg Clk to Q   Condition: SCE    timed
+#   hold at SCD, worst      +0.375  +0.128 ns (MET)
+#   hold at D               No paths found, -2.158  -0.945 ns without it
 
 # The request toggle's path into its first synchronizer stage carries no data
 # in shift either, for the same reason: that stage takes its scan input. Its
@@ -112,3 +136,12 @@ set_false_path -hold -from [get_cells {u_ring.g_held_command*}] -to [get_cells {
 # ring's earlier one, so its hold is met and stays checked.
 set_max_delay 7.27 -ignore_clock_latency -from [get_cells {u_ring.request$*}] -to [get_cells {u_ring.u_request_sync.stage1$*}]
 set_false_path -hold -from [get_cells {u_ring.request$*}] -to [get_cells {u_ring.u_request_sync.stage1$*}]
+# Proof of the hold exception. Case analysis holds scan_en at 1, and the
+# constant reaches SCE of u_ring.u_request_sync.stage1 through seven
+# buffers, so that flop captures SCD, driven by the synchronizer's second
+# stage, and its D, driven by u_ring.request alone, is never sampled. The
+# arc table and checks of that flop, at slow and fast:
+#   CLK -> Q Reg Clk to Q   Condition: !SCE   Disabled by constant
+#   CLK -> Q Reg Clk to Q   Condition: SCE    timed
+#   hold at SCD             +0.518  +0.165 ns (MET)
+#   hold at D               No paths found, -1.835  -0.895 ns without it
