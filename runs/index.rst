@@ -123,7 +123,8 @@ items. The strict antenna check and the repair rounds that answer it are in
 ``antenna-1.rst``; the current repair round (eco-6, picture
 ``eco-6_final.png``) and its whole sign-off run are in ``signoff-7.rst``.
 The ACS loop alone with its compare in carry-save form is in
-``acs-loop-2.rst``.
+``acs-loop-2.rst``. The proofs beside the top's hold exceptions, with the
+timing lines behind them on eco-6, are in ``exceptions-1.rst``.
 
 2 Function runs
 ===============
