@@ -128,6 +128,8 @@ The ACS loop alone with its compare in carry-save form is in
 ``acs-loop-2.rst``. Where the top's slack goes from placement to sign-off,
 by class of path, and the placement model of the tree and the routed
 wires (``flow/common/place_model.tcl``) are in ``model-1.rst``.
+The proofs beside the top's hold exceptions, with the timing lines behind
+them on eco-6, are in ``exceptions-1.rst``.
 
 2 Function runs
 ===============
