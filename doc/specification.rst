@@ -549,8 +549,9 @@ Clock        ``func``   ``shift``   Source
 Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on every clock in
 both modes. On-chip variation is applied as a derate of 0.95 early and 1.05
 late, on cell and net delays alike. In ``shift`` the tester runs both clocks
-from one source, so they are timed as one domain with no exception between
-them.
+from one source, so they are timed as one domain. The only exceptions
+between them are the two hold checks of section 9.5 that the scan enable
+makes void.
 
 Every input, the clock ports too, is driven by ``sg13g2_buf_2``. The tile's
 timing views are written from a copy of its constraints without the clock
@@ -702,6 +703,9 @@ from ``rst_n``, ``ring_rst_n`` func    7.27 ns, no hold check
 from ``rst_n``, ``ring_rst_n`` shift   20.0 ns, no hold check
 ``ring_clk`` to ``clk``        func    7.27 ns, no hold check
 ``clk`` to ``ring_clk``        func    7.27 ns, no hold check
+held command to its core copy  shift   7.27 ns, no hold check
+request toggle to its first    shift   7.27 ns, no hold check
+synchronizer stage
 ============================== ======= =================================================
 
 Each bound is written with ``set_max_delay -ignore_clock_latency``, so that
@@ -721,6 +725,17 @@ that clock after the toggle is launched. A bound of one core cycle on the
 held data therefore lets it settle before it is loaded, on both sides. A hold
 check against the edges of an unrelated clock has no meaning, so it is
 dropped on these paths alone.
+
+In ``shift`` both clocks come from the tester's one source, so the two
+ring paths above lie inside one clock. Their hold checks are dropped all the
+same, because ``scan_en`` is held at 1 and reaches the scan enable of every
+flop at their ends, which then loads its scan input. The functional D input
+of a ``sg13g2_sdfrbpq_1`` is never sampled while its scan enable is high,
+so a hold check at D guards nothing. The timer keeps the D check, since the
+cell's Liberty puts no condition on it, while case analysis disables the
+functional clock-to-output arc. The proof beside each exception in the
+``shift`` constraints gives the arc table and the checks at D and at the
+scan input (exceptions-1).
 
 The sample budget is the specification's 1.6 ns. The sample now ends in the
 tile's own four sample registers (section 3.2), so its pin-to-register path
