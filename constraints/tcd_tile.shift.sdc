@@ -54,7 +54,7 @@ set_input_delay {*}$at_clk -max 1.6 [get_ports {sample[*]}]
 set_input_delay {*}$at_clk -min 0.0 [get_ports {sample[*]}]
 
 # Global enable, checked at each clock gate's GATE pin against its own clock
-set_input_delay {*}$at_clk -max 4.1 [get_ports enable]
+set_input_delay {*}$at_clk -max 4.3 [get_ports enable]
 set_input_delay {*}$at_clk -min 0.0 [get_ports enable]
 
 # Oldest survivor symbols, at the pin 2.0 ns after the clock

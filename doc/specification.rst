@@ -488,10 +488,17 @@ loop's worst path still sees its capture clock 0.46 ns before its launch,
 most of it the 5% derate on the unshared tree (signoff-5 to signoff-7).
 
 ``sample_valid`` arrives 2.9 ns after the mean register clock and is the
-enable of every clock gate. It runs to each tile's ``enable`` pin, which sits
-beside its ``clk`` pin, and to the top's own gates. The budget is 1.2 ns in
-the top and 1.5 ns inside the tile, to the farthest GATE pin, checked against
-that gate's own clock.
+enable of every clock gate. The four tile ``enable`` pins are its critical
+leaves, so they are driven first. A spine of ``sg13g2_buf_8`` runs from the
+port's buffer on the west edge along the strip's middle, a buffer at most
+every 250 um, with one stop at the hub between the four pin blocks. Each
+tile's branch leaves that stop and runs straight to its pin, about 310 um,
+and the spine and branches are held from repair. The top's own gates hang on
+local drivers beside the nearest spine buffer, which repair fans out. No
+branch is padded to another, since the minimum delay of zero needs no
+balance for hold (``flow/tcd_top/enable_tree.tcl``). The budget is 1.4 ns
+in the top, to the tile's pin by 4.3 ns, and the rest inside the tile, to
+the farthest GATE pin, checked against that gate's own clock (section 9.4).
 
 The 3% static IR-drop limit is shared as 1.5% in the tile and 1.5% in the top.
 TopMetal1 straps of the top cross the tiles and join their Metal5 grid, and
@@ -656,7 +663,7 @@ Ports                                                          Dir  Budget      
 ``acs_decision``                                               in   at the pin by 1.47 ns          1.47          0.0
 ``cand_metric_a``, ``cand_metric_b``                           out  required at the pin by 5.67 ns 1.38          0.0
 ``sample``                                                     in   at the pin by 1.6 ns           1.6           0.0
-``enable``                                                     in   at the pin by 4.1 ns           4.1           0.0
+``enable``                                                     in   at the pin by 4.3 ns           4.3           0.0
 ``oldest_symbol``                                              out  at the pin by 2.0 ns           5.05          0.0
 ``coef_addr``, ``coef_wdata``, ``coef_write``, ``coef_commit`` in   at the pin by 2.0 ns           2.0           0.0
 ``coef_rdata``                                                 out  at the pin by 4.2 ns           2.85          0.0
@@ -670,9 +677,15 @@ section 6 gives.
 
 The ``enable`` budget is checked at each clock gate's GATE pin against that
 gate's own clock, which leads its registers. The timer does this unaided,
-since the gate's setup arc is a check against its own CLK pin. The 1.5 ns
-from the pin to the farthest GATE pin follows from 4.1 ns at the pin and the
-gate's clock arriving up to 0.4 ns before the mean.
+since the gate's setup arc is a check against its own CLK pin. The path
+from the port's 2.9 ns to a tile pin runs about 1,120 um along the spine and
+310 um down a branch, which the placed top of section 6 reaches by 4.22 ns
+with the wire model of section 9.6 and the 5% derate (top-22), so the pin
+budget is 4.3 ns. Inside the tile that leaves 7.27 - 0.22 - 4.3 - 0.4 - 0.27
+= 2.08 ns to the farthest GATE pin, for a gate whose clock leads the mean by
+up to 0.4 ns and whose GATE setup is up to 0.27 ns (``sg13g2_slgcp_1`` at
+the slow corner). The earlier split of 1.2 ns and 1.5 ns left 0.6 ns of
+the cycle unassigned.
 
 The coefficient port carries the LMS engine's writes into the shadow
 registers, and its read passes through the tile from the address pins to
@@ -749,3 +762,45 @@ The engine's coefficient reads cross the strip twice in one cycle if the
 read value feeds the shadow write directly. The engine therefore registers
 every coefficient it reads, one enabled cycle after it presents the address,
 which leaves the schedule of section 4.3 as it is.
+
+9.6 Placement model
+-------------------
+
+Placement is judged under a model of what the clock tree and routing will
+add, so that its slack predicts the sign-off figure. On top-20 the ACS loop
+went from -0.38 ns at placement to -2.23 ns at sign-off, and the model's
+terms were measured on that run by class of path (model-1). The model is
+applied in the placement steps alone (``flow/common/place_model.tcl``), and
+the constraints and wire figures of the later steps are those of the flow.
+
+Wires are estimated at 1.33 ohm and 0.244 fF per um of Steiner length, the
+extraction's figures at the slow corner for the top's nets over 200 um,
+against the platform's mean of 2.07 ohm and 0.173 fF. The routed long nets
+take Metal5 for about half their length and reach 0.233 fF per um there.
+
+The tree's skew and the 5% derate on its unshared branches are added as
+setup uncertainty on top of the constraints' 0.22 ns, by the kind of the
+capturing pin:
+
+   U = 1.05 x L(launch) - 0.95 x L(capture) - 0.10 x L(shared) + s
+
+with the latencies without derate and s = 0.10 ns, the balance step. The
+following table gives the figures used.
+
+==========================================================  ============  ====================================
+Paths captured at                                           Added (ns)    Reason
+==========================================================  ============  ====================================
+any register, by default                                    0.43          branches shared at the root only
+the loop's registers behind the hub buffer                  0.22          0.94 to 1.56 ns of unshared tree
+a candidate register, from a tile                           0.46          tile and top share the root only
+a tile's clock pin (decisions into the tile)                0.60          as measured at sign-off, 0.579
+a clock gate's clock pin (the enable)                       0.92          the gate's clock leads its
+                                                                          registers by 0.47 ns
+==========================================================  ============  ====================================
+
+On top-20's placement the model gives -1.681, -0.478, +0.088 and -0.821 ns
+for the loop, the decisions, the candidates' return and the enable, against
+-2.228, -0.339, +0.308 and -0.827 ns at sign-off (model-1). The loop is
+still 0.55 ns optimistic there, the cost of legalizing the tree's repair in
+the crowded select, which the loop's density limit of section 6 is there to
+remove. The gap is measured again at each stage of the redesigned top.

@@ -36,7 +36,7 @@ input_ns = [0.0, 1.6]
 
 [[timing.port]]
 name     = ["enable"]
-input_ns = [0.0, 4.1]
+input_ns = [0.0, 4.3]
 
 [[timing.port]]
 name     = ["coef_addr*", "coef_wdata*", "coef_write", "coef_commit"]
