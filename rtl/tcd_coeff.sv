@@ -14,8 +14,7 @@ module tcd_coeff
   input  logic                             coef_write,
   input  logic                             coef_commit,
   output logic [COEF_WIDTH-1:0]            coef_rdata,
-  output logic [TAPS-1:0][COEF_WIDTH-1:0]  active,
-  output logic [COPIES-1:0][COEF_WIDTH-1:0]      delayed
+  output logic [TAPS-1:0][COEF_WIDTH-1:0]  active
 );
 
   logic [TAPS-1:0][COEF_WIDTH-1:0] shadow;
@@ -49,23 +48,6 @@ module tcd_coeff
     .d           (shadow),
     .q           (active)
   );
-
-  // Tap 1 follows the active set one enabled cycle late, so that each
-  // symbol's tail uses one coefficient snapshot. Each copy serves a quarter
-  // of the candidates.
-  for (genvar copy = 0; copy < COPIES; copy++) begin : g_delayed
-    tcd_bank #(
-      .WIDTH (COEF_WIDTH),
-      .COPY  (1'b1)
-    ) u_delayed (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (enable),
-      .test_enable (scan_en),
-      .d           (active[0]),
-      .q           (delayed[copy])
-    );
-  end
 
   // Read port
   always_comb begin

@@ -12,6 +12,7 @@ package tcd_pkg;
   localparam int SAMPLE_WIDTH    = 10;
   localparam int SYMBOL_WIDTH    = 3;
   localparam int COEF_WIDTH      = 9;
+  localparam int TERM_WIDTH      = SAMPLE_WIDTH + 1;
   localparam int TAIL_WIDTH      = 14;
   localparam int LEVEL_WIDTH     = TAIL_WIDTH - 7;
   localparam int METRIC_WIDTH    = 5;
@@ -21,7 +22,6 @@ package tcd_pkg;
   localparam int ACC_WIDTH       = 10;
   localparam int WINDOW_WORDS    = 256;
   localparam int SAMPLE_DELAY    = 18;
-  localparam int COPIES          = 4;
   localparam int RING_WIDTH      = 40;
 
   // Scan chains declared for the flow
@@ -102,32 +102,10 @@ package tcd_pkg;
     return symbol[SYMBOL_WIDTH-1] ? ~magnitude : magnitude;
   endfunction
 
-  // Tap product widened to the tail
-  function automatic logic [TAIL_WIDTH-1:0] widen_product(logic [COEF_WIDTH:0] product);
-    return {{(TAIL_WIDTH-COEF_WIDTH-1){product[COEF_WIDTH]}}, product};
-  endfunction
-
-  // Sum of two tail words and a carry, by a parallel prefix adder
-  function automatic logic [TAIL_WIDTH-1:0] tail_add(
-    logic [TAIL_WIDTH-1:0] left,
-    logic [TAIL_WIDTH-1:0] right,
-    logic                  carry
-  );
-    logic [TAIL_WIDTH-1:0] propagate;
-    logic [TAIL_WIDTH-1:0] group_generate;
-    logic [TAIL_WIDTH-1:0] group_propagate;
-
-    propagate          = left ^ right;
-    group_generate     = left & right;
-    group_generate[0]  = group_generate[0] | (propagate[0] & carry);
-    group_propagate    = propagate;
-    for (int span = 1; span < TAIL_WIDTH; span = 2 * span) begin
-      for (int position = TAIL_WIDTH - 1; position >= span; position--) begin
-        group_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position-span]);
-        group_propagate[position] = group_propagate[position] & group_propagate[position-span];
-      end
-    end
-    return propagate ^ {group_generate[TAIL_WIDTH-2:0], carry};
+  // Tap product with its sign bit flipped, a positive number that a bias
+  // takes back
+  function automatic logic [TAIL_WIDTH-1:0] biased_product(logic [COEF_WIDTH:0] product);
+    return TAIL_WIDTH'({~product[COEF_WIDTH], product[COEF_WIDTH-1:0]});
   endfunction
 
   // Three tail words reduced to two carry-save rows, with a carry in the
@@ -146,29 +124,22 @@ package tcd_pkg;
     return {majority[TAIL_WIDTH-2:0], carry, sum};
   endfunction
 
-  // Sample less the partial tail P and the tap-1 product, as two carry-save
-  // rows whose sum plus one is the equalized value. P already holds the
-  // tap-2 product. P and the product enter inverted, and the product's
-  // missing one rides in the free carry slot.
-  function automatic logic [1:0][TAIL_WIDTH-1:0] equalize(
-    logic [SAMPLE_WIDTH-1:0] sample,
-    logic [TAIL_WIDTH-1:0]   partial,
-    logic [COEF_WIDTH:0]     first_product,
-    logic                    first_negative
+  // One of the sample terms of a candidate, for the symbol values +1, +2,
+  // -1, -2 and 0, chosen by a symbol from -2 to +2
+  function automatic logic [TERM_WIDTH-1:0] term_of_symbol(
+    logic [4:0][TERM_WIDTH-1:0] terms,
+    logic [SYMBOL_WIDTH-1:0]    symbol
   );
-    logic [TAIL_WIDTH-1:0] partial_term;
-    logic [TAIL_WIDTH-1:0] first_term;
-    logic [TAIL_WIDTH-1:0] sample_term;
+    logic single;
+    logic double;
 
-    // The tap-1 term and the sample, both 10 bits wide, enter with their
-    // sign bits flipped instead of extended, which keeps the sample's sign
-    // bit to one load per row. The ones above the sample take back the two
-    // flips.
-    partial_term = ~partial;
-    first_term   = {{(TAIL_WIDTH-COEF_WIDTH-1){1'b0}}, first_product[COEF_WIDTH], ~first_product[COEF_WIDTH-1:0]};
-    sample_term  = {{(TAIL_WIDTH-SAMPLE_WIDTH){1'b1}}, ~sample[SAMPLE_WIDTH-1], sample[SAMPLE_WIDTH-2:0]};
-
-    return carry_save(partial_term, first_term, sample_term, ~first_negative);
+    single = symbol[0];
+    double = ~symbol[0] & symbol[1];
+    return ({TERM_WIDTH{single & ~symbol[2]}} & terms[0])
+         | ({TERM_WIDTH{double & ~symbol[2]}} & terms[1])
+         | ({TERM_WIDTH{single & symbol[2]}}  & terms[2])
+         | ({TERM_WIDTH{double & symbol[2]}}  & terms[3])
+         | ({TERM_WIDTH{~single & ~double}}   & terms[4]);
   endfunction
 
   // The equalized value is handled as its level (the value over 128,
@@ -222,26 +193,6 @@ package tcd_pkg;
          | ({METRIC_WIDTH{is_far}} & 5'd31);
   endfunction
 
-  // Group generate and propagate of the bits from 0 up to each bit of a
-  // level word, as a Kogge-Stone tree
-  function automatic logic [1:0][LEVEL_WIDTH-1:0] prefix_groups(
-    logic [LEVEL_WIDTH-1:0] carry_generate,
-    logic [LEVEL_WIDTH-1:0] carry_propagate
-  );
-    logic [LEVEL_WIDTH-1:0] group_generate;
-    logic [LEVEL_WIDTH-1:0] group_propagate;
-
-    group_generate  = carry_generate;
-    group_propagate = carry_propagate;
-    for (int span = 1; span < LEVEL_WIDTH; span = 2 * span) begin
-      for (int position = LEVEL_WIDTH - 1; position >= span; position--) begin
-        group_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position-span]);
-        group_propagate[position] = group_propagate[position] & group_propagate[position-span];
-      end
-    end
-    return {group_propagate, group_generate};
-  endfunction
-
   // Test that two level words add up to a value, without a carry chain:
   // left + right + ~value is all ones exactly when its carry-save rows
   // differ in every bit.
@@ -264,13 +215,15 @@ package tcd_pkg;
   // rows whose sum plus one it is. The low seven bits are summed with and
   // without that one, which gives the remainder and, inverted, the distance
   // to the next level up. The level is tested on the upper rows for either
-  // borrow without forming their sum. Result: {slice B, slice A, metric B,
-  // metric A}.
+  // borrow without forming their sum. The caller gives the prefix groups
+  // (generate, then propagate) of the low and the upper seven bits of the
+  // rows. Result: {slice B, slice A, metric B, metric A}.
   function automatic logic [2*SYMBOL_WIDTH+2*METRIC_WIDTH-1:0] candidate_values(
-    logic [TAIL_WIDTH-1:0] left,
-    logic [TAIL_WIDTH-1:0] right
+    logic [TAIL_WIDTH-1:0]       left,
+    logic [TAIL_WIDTH-1:0]       right,
+    logic [1:0][LEVEL_WIDTH-1:0] low_groups,
+    logic [1:0][LEVEL_WIDTH-1:0] upper_groups
   );
-    logic [1:0][LEVEL_WIDTH-1:0] low_groups;
     logic [6:3]                  low_propagate;
     logic [6:3]                  carry_one;
     logic [6:3]                  carry_zero;
@@ -280,7 +233,6 @@ package tcd_pkg;
     logic                        exact;
     logic [LEVEL_WIDTH-1:0]      upper_left;
     logic [LEVEL_WIDTH-1:0]      upper_right;
-    logic [1:0][LEVEL_WIDTH-1:0] upper_groups;
     logic                        upper_negative;
     logic [8:0]                  upper_equal;
     logic [7:0]                  match;
@@ -291,7 +243,6 @@ package tcd_pkg;
     logic [SYMBOL_WIDTH-1:0]     symbol_b;
 
     // Remainder and borrow
-    low_groups         = prefix_groups(left[6:0] & right[6:0], left[6:0] ^ right[6:0]);
     low_propagate      = left[6:3] ^ right[6:3];
     carry_one          = low_groups[0][5:2] | low_groups[1][5:2];
     carry_zero         = low_groups[0][5:2];
@@ -303,7 +254,6 @@ package tcd_pkg;
     // Upper sum plus one: sign and the values -4 to +4
     upper_left     = left[TAIL_WIDTH-1:7];
     upper_right    = right[TAIL_WIDTH-1:7];
-    upper_groups   = prefix_groups(upper_left & upper_right, upper_left ^ upper_right);
     upper_negative = upper_left[6] ^ upper_right[6] ^ (upper_groups[0][5] | upper_groups[1][5]);
     for (int level = -4; level <= 4; level++) begin
       upper_equal[level+4] = sum_equals(upper_left, upper_right, LEVEL_WIDTH'(level - 1));

@@ -12,12 +12,12 @@ module tcd_survivor
   input  logic [STATES-1:0][SYMBOL_WIDTH-1:0]                 decision,
   input  logic [STATES-1:0][1:0][1:0][SYMBOL_WIDTH-1:0]       candidate_slice,
   output logic [STATES-1:0][1:0][SYMBOL_WIDTH-1:0]            origin_slice,
-  output logic [STATES-1:0][1:0][SYMBOL_WIDTH-1:0]            next_origin_slice,
-  output logic [STATES-1:0][SYMBOL_WIDTH-1:0]                 newest,
   output logic [STATES-1:0][DEPTH-1:0][SYMBOL_WIDTH-1:0]      survivor,
   output logic [STATES-1:0][SYMBOL_WIDTH-1:0]                 oldest_symbol
 );
 
+  logic [STATES-1:0][1:0][SYMBOL_WIDTH-1:0]       next_origin_slice;
+  logic [STATES-1:0][SYMBOL_WIDTH-1:0]            newest;
   logic [STATES-1:0][DEPTH-1:0][SYMBOL_WIDTH-1:0] next_survivor;
 
   // Steering by the decisions

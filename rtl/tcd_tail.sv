@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tcd_tail.sv : partial DFE tails and the tap-3 and tap-2 merges
+// tcd_tail.sv : partial DFE tails, formed ahead of the decisions
 // ----------------------------------------------------------------------------
 
 module tcd_tail
@@ -11,8 +11,8 @@ module tcd_tail
   input  logic                                                 scan_en,
   input  logic [STATES-1:0][SYMBOL_WIDTH-1:0]                  decision,
   input  logic [STATES-1:0][DEPTH-1:0][SYMBOL_WIDTH-1:0]       survivor,
-  input  logic [STATES-1:0][SYMBOL_WIDTH-1:0]                  newest,
-  input  logic [STATES-1:0][1:0][SYMBOL_WIDTH-1:0]             next_origin_slice,
+  input  logic [STATES-1:0][1:0][SYMBOL_WIDTH-1:0]             origin_slice,
+  input  logic [STATES-1:0][1:0][1:0][SYMBOL_WIDTH-1:0]        candidate_slice,
   // Tap 1 is applied in the candidates
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TAPS-1:0][COEF_WIDTH-1:0]                      active,
@@ -20,67 +20,122 @@ module tcd_tail
   output logic [STATES-1:0][1:0][TAIL_WIDTH-1:0]               partial_tail
 );
 
-  // Each product enters the far sum with its sign bit flipped, which
-  // makes it a positive 10-bit number. The bias takes the flips back
-  // and saves the sign extension of every row.
-  localparam int                    FAR_TAPS = TAPS - 3;
-  localparam logic [TAIL_WIDTH-1:0] FAR_BIAS = TAIL_WIDTH'(-(FAR_TAPS << COEF_WIDTH));
-  localparam logic [COEF_WIDTH:0]   SIGN_BIT = {1'b1, {COEF_WIDTH{1'b0}}};
+  // Each product enters with its sign bit flipped, which makes it a
+  // positive 10-bit number. The bias takes the flips back and saves the
+  // sign extension of every row.
+  localparam int                    PRODUCTS      = TAPS - 1;
+  localparam logic [TAIL_WIDTH-1:0] BIAS          = TAIL_WIDTH'(-(PRODUCTS << COEF_WIDTH));
+  localparam int                    PREFIX_LEVELS = $clog2(TAIL_WIDTH);
 
-  logic [STATES-1:0][TAIL_WIDTH-1:0]      far_sum;
-  logic [STATES-1:0][TAIL_WIDTH-1:0]      far_carry;
-  logic [STATES-1:0][1:0][TAIL_WIDTH-1:0] next_partial_tail;
+  // Per predecessor and subset bit: two carry-save rows and the carry of
+  // the tap-3 product. Per predecessor, subset bit and slice: the tap-2
+  // product and its carry.
+  logic [STATES-1:0][1:0][2*TAIL_WIDTH:0]    near;
+  logic [STATES-1:0][1:0][1:0][TAIL_WIDTH:0] tap2;
+  logic [STATES-1:0][1:0][TAIL_WIDTH-1:0]    next_partial_tail;
 
-  // Taps 4 and up from the survivors alone, left as two carry-save rows so
-  // that one carry-propagate adder ends the cycle. The products are formed
-  // by continuous assignments, because Icarus takes no select after a
-  // variable index and warns on a function's selects inside always_comb.
-  for (genvar state = 0; state < STATES; state++) begin : g_far
-    logic [TAPS:4][COEF_WIDTH:0]        product;
-    logic [TAPS:4]                      negative;
-    logic [TAPS:3][1:0][TAIL_WIDTH-1:0] rows;
-
-    assign rows[3] = {{TAIL_WIDTH{1'b0}}, FAR_BIAS};
+  // Everything that a decision can choose, formed ahead of it: for each
+  // predecessor x, taps 4 and up from its survivor with tap 3 from each of
+  // its origin slices, and tap 2 from each slice of its candidates. A
+  // negative product enters in ones' complement, and its carry takes a
+  // free slot of a carry row.
+  for (genvar state = 0; state < STATES; state++) begin : g_state
+    logic [TAPS:4][TAIL_WIDTH-1:0] far;
+    logic [1:0][TAIL_WIDTH-1:0]    first_rows;
+    logic [1:0][TAIL_WIDTH-1:0]    bias_rows;
+    logic [1:0][TAIL_WIDTH-1:0]    second_rows;
+    logic [1:0][TAIL_WIDTH-1:0]    far_rows;
 
     for (genvar tap = 4; tap <= TAPS; tap++) begin : g_tap
-      assign product[tap]  = tap_product(active[tap-1], survivor[state][tap-4]) ^ SIGN_BIT;
-      assign negative[tap] = survivor[state][tap-4][SYMBOL_WIDTH-1];
-      assign rows[tap]     = carry_save(rows[tap-1][0], rows[tap-1][1], TAIL_WIDTH'(product[tap]), negative[tap]);
+      assign far[tap] = biased_product(tap_product(active[tap-1], survivor[state][tap-4]));
     end
 
-    assign far_sum[state]   = rows[TAPS][0];
-    assign far_carry[state] = rows[TAPS][1];
+    // Taps 4 and up with the bias, in three rows of carry-save adders
+    assign first_rows  = carry_save(far[4], far[5], far[6], survivor[state][0][SYMBOL_WIDTH-1]);
+    assign bias_rows   = carry_save(far[7], far[8], BIAS, survivor[state][1][SYMBOL_WIDTH-1]);
+    assign second_rows = carry_save(first_rows[0], first_rows[1], bias_rows[0], survivor[state][2][SYMBOL_WIDTH-1]);
+    assign far_rows    = carry_save(second_rows[0], second_rows[1], bias_rows[1], survivor[state][3][SYMBOL_WIDTH-1]);
+
+    for (genvar subset = 0; subset < 2; subset++) begin : g_subset
+      logic [SYMBOL_WIDTH-1:0]    tap3_symbol;
+      logic [1:0][TAIL_WIDTH-1:0] near_rows;
+
+      assign tap3_symbol        = origin_slice[state][subset];
+      assign near_rows          = carry_save(far_rows[0],
+                                             far_rows[1],
+                                             biased_product(tap_product(active[2], tap3_symbol)),
+                                             survivor[state][4][SYMBOL_WIDTH-1]);
+      assign near[state][subset] = {tap3_symbol[SYMBOL_WIDTH-1], near_rows};
+
+      for (genvar origin = 0; origin < 2; origin++) begin : g_origin
+        logic [SYMBOL_WIDTH-1:0] tap2_symbol;
+
+        assign tap2_symbol                 = candidate_slice[state][subset][origin];
+        assign tap2[state][subset][origin] = {tap2_symbol[SYMBOL_WIDTH-1], biased_product(tap_product(active[1], tap2_symbol))};
+      end
+    end
   end
 
-  // Tap-3 merge through the decisions, and the tap-2 product of each new
-  // origin slice. Adding tap 2 here, one enabled cycle ahead of its use,
-  // takes a product and a carry-save row out of the candidate cycle. Tap 2
-  // is read from the active set, which the candidates' delayed copy follows
-  // one enabled cycle later, so each symbol still sees one snapshot.
-  for (genvar state = 0; state < STATES; state++) begin : g_merge
-    logic [2:0]                 from_state;
-    logic [1:0][TAIL_WIDTH-1:0] rows;
+  // Decisions select the predecessor's rows and tap-2 products, one-hot,
+  // so that the decision passes one AND-OR level, one carry-save row and
+  // the prefix adder
+  for (genvar state = 0; state < STATES; state++) begin : g_select
+    logic [7:0][2*TAIL_WIDTH:0]      masked_near;
+    logic [7:0][1:0][TAIL_WIDTH:0]   masked_tap2;
+    logic [2*TAIL_WIDTH:0]           chosen_near;
+    logic [1:0][TAIL_WIDTH:0]        chosen_tap2;
 
-    assign from_state = {decision[state][1:0], 1'(state >> 2)};
+    for (genvar option = 0; option < 8; option++) begin : g_option
+      localparam int BRANCH     = option >> 1;
+      localparam int SUBSET     = option & 1;
+      localparam int FROM_STATE = 2 * BRANCH + (state >> 2);
 
-    // Each row has its own array, because Icarus accepts only one variable
-    // index in a select.
-    assign rows = carry_save(far_sum[from_state],
-                             far_carry[from_state],
-                             widen_product(tap_product(active[2], newest[state])),
-                             newest[state][SYMBOL_WIDTH-1]);
+      logic chosen;
 
+      assign chosen              = decision[state] == SYMBOL_WIDTH'(4 * SUBSET + BRANCH);
+      assign masked_near[option] = {(2 * TAIL_WIDTH + 1){chosen}} & near[FROM_STATE][SUBSET];
+      assign masked_tap2[option] = {(2 * TAIL_WIDTH + 2){chosen}} & tap2[FROM_STATE][SUBSET];
+    end
+
+    assign chosen_near = masked_near[0] | masked_near[1] | masked_near[2] | masked_near[3]
+                       | masked_near[4] | masked_near[5] | masked_near[6] | masked_near[7];
+    assign chosen_tap2 = masked_tap2[0] | masked_tap2[1] | masked_tap2[2] | masked_tap2[3]
+                       | masked_tap2[4] | masked_tap2[5] | masked_tap2[6] | masked_tap2[7];
+
+    // Prefix adder. ABC's area mapping folds a prefix tree into a carry
+    // chain of about twenty gates, so every group generate is kept as a
+    // net of its own.
     for (genvar origin = 0; origin < 2; origin++) begin : g_origin
-      logic [1:0][TAIL_WIDTH-1:0] origin_rows;
+      logic [1:0][TAIL_WIDTH-1:0]                        rows;
+      logic                                              carry;
+      logic [PREFIX_LEVELS:0][TAIL_WIDTH-1:0]            group_propagate;
+      (* keep *) logic [PREFIX_LEVELS:0][TAIL_WIDTH-1:0] group_generate;
 
-      assign origin_rows = carry_save(rows[0],
-                                      rows[1],
-                                      widen_product(tap_product(active[1], next_origin_slice[state][origin])),
-                                      1'b0);
+      assign rows  = carry_save(chosen_near[TAIL_WIDTH-1:0],
+                                chosen_near[2*TAIL_WIDTH-1:TAIL_WIDTH],
+                                chosen_tap2[origin][TAIL_WIDTH-1:0],
+                                chosen_near[2*TAIL_WIDTH]);
+      assign carry = chosen_tap2[origin][TAIL_WIDTH];
 
-      assign next_partial_tail[state][origin] = tail_add(origin_rows[0],
-                                                         origin_rows[1],
-                                                         next_origin_slice[state][origin][SYMBOL_WIDTH-1]);
+      assign group_propagate[0] = rows[0] ^ rows[1];
+      assign group_generate[0]  = (rows[0] & rows[1]) | {{(TAIL_WIDTH-1){1'b0}}, group_propagate[0][0] & carry};
+
+      for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : g_level
+        localparam int SPAN = 1 << level;
+
+        for (genvar position = 0; position < TAIL_WIDTH; position++) begin : g_position
+          if (position >= SPAN) begin : g_node
+            assign group_generate[level+1][position]  = group_generate[level][position]
+                                                      | (group_propagate[level][position] & group_generate[level][position-SPAN]);
+            assign group_propagate[level+1][position] = group_propagate[level][position] & group_propagate[level][position-SPAN];
+          end else begin : g_pass
+            assign group_generate[level+1][position]  = group_generate[level][position];
+            assign group_propagate[level+1][position] = group_propagate[level][position];
+          end
+        end
+      end
+
+      assign next_partial_tail[state][origin] = group_propagate[0] ^ {group_generate[PREFIX_LEVELS][TAIL_WIDTH-2:0], carry};
     end
   end
 

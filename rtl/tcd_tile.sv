@@ -26,12 +26,8 @@ module tcd_tile
 
   logic [STATES-1:0][SYMBOL_WIDTH-1:0]            decision;
   logic [TAPS-1:0][COEF_WIDTH-1:0]                active;
-  logic [COPIES-1:0][COEF_WIDTH-1:0]              delayed;
-  logic [COPIES-1:0][SAMPLE_WIDTH-1:0]            sample_copy;
   logic [STATES-1:0][1:0][1:0][SYMBOL_WIDTH-1:0]  candidate_slice;
   logic [STATES-1:0][1:0][SYMBOL_WIDTH-1:0]       origin_slice;
-  logic [STATES-1:0][1:0][SYMBOL_WIDTH-1:0]       next_origin_slice;
-  logic [STATES-1:0][SYMBOL_WIDTH-1:0]            newest;
   logic [STATES-1:0][DEPTH-1:0][SYMBOL_WIDTH-1:0] survivor;
   logic [STATES-1:0][1:0][TAIL_WIDTH-1:0]         partial_tail;
 
@@ -43,17 +39,16 @@ module tcd_tile
 
   // Coefficients
   tcd_coeff u_coeff (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (enable),
-    .scan_en     (scan_en),
-    .coef_addr   (coef_addr),
-    .coef_wdata  (coef_wdata),
-    .coef_write  (coef_write),
-    .coef_commit (coef_commit),
-    .coef_rdata  (coef_rdata),
-    .active      (active),
-    .delayed     (delayed)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .enable          (enable),
+    .scan_en         (scan_en),
+    .coef_addr       (coef_addr),
+    .coef_wdata      (coef_wdata),
+    .coef_write      (coef_write),
+    .coef_commit     (coef_commit),
+    .coef_rdata      (coef_rdata),
+    .active          (active)
   );
 
   // Survivors
@@ -65,8 +60,6 @@ module tcd_tile
     .decision          (decision),
     .candidate_slice   (candidate_slice),
     .origin_slice      (origin_slice),
-    .next_origin_slice (next_origin_slice),
-    .newest            (newest),
     .survivor          (survivor),
     .oldest_symbol     (oldest_symbol)
   );
@@ -79,23 +72,10 @@ module tcd_tile
     .scan_en           (scan_en),
     .decision          (decision),
     .survivor          (survivor),
-    .newest            (newest),
-    .next_origin_slice (next_origin_slice),
+    .origin_slice      (origin_slice),
+    .candidate_slice   (candidate_slice),
     .active            (active),
     .partial_tail      (partial_tail)
-  );
-
-  // Sample registers, one copy for each quarter of the candidates
-  tcd_bank #(
-    .WIDTH (COPIES * SAMPLE_WIDTH),
-    .COPY  (1'b1)
-  ) u_sample (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (enable),
-    .test_enable (scan_en),
-    .d           ({COPIES{sample}}),
-    .q           (sample_copy)
   );
 
   // Candidates
@@ -104,10 +84,10 @@ module tcd_tile
     .rst_n           (rst_n),
     .enable          (enable),
     .scan_en         (scan_en),
-    .sample          (sample_copy),
+    .sample          (sample),
     .decision        (decision),
     .partial_tail    (partial_tail),
-    .delayed         (delayed),
+    .first_coef      (active[0]),
     .cand_metric_a   (cand_metric_a),
     .cand_metric_b   (cand_metric_b),
     .candidate_slice (candidate_slice)
