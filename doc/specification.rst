@@ -170,7 +170,8 @@ step ``j``. Each tile holds its own pair's copy of the tile registers.
 Register    Level  Contents at the start of enabled cycle t              Width
 ==========  =====  ====================================================  ==========================
 Y           top    sample of symbol t-1, per pair                        10 x 4
-YT          tile   sample of symbol t-2                                  10, in four copies
+YTERM       tile   sample of symbol t-2 less c[1] times each symbol      5 x 11, in two copies
+                   value a from -2 to +2, YTERM(a)
 DEC         top    d(t-4): branch and half of each state                 3 x 8
 SM          top    state metrics after step t-4                          10 x 8
 CAND        top    1D metrics of the candidates of step t-3              8 x 2 x 2 x 5 per pair
@@ -208,7 +209,7 @@ re-coded for its own pair (section 3.3).
    slice that gave ``new(q)`` in step 2, so that ``P(q)`` equals
    ``c[2] * new(q)`` plus the partial tail of ``pred(q)``;
    ``v(q, u)`` is the slice in subset ``u`` of the new origin slices of ``q``
-   from step 1; and ``z = YT - c[1] * v(q, u) - P(q)``. ``CAND(q, u)`` takes
+   from step 1; and ``z = YTERM(v(q, u)) - P(q)``. ``CAND(q, u)`` takes
    ``m_A(z)`` and ``m_B(z)``, and ``CSLICE(q, u)`` takes ``slice_A(z)`` and
    ``slice_B(z)``.
 6. ACS. For each origin state ``r``, the 1D metrics of the pair are the entry
@@ -217,7 +218,8 @@ re-coded for its own pair (section 3.3).
    decisions and new metrics.
 7. Output. ``BEST`` takes the best state by ``SM``. ``DOUT`` takes element 13
    of ``SURV(BEST)`` of each tile (the tile's ``oldest_symbol``).
-8. ``YT`` takes ``Y``, and ``Y`` takes the sample ports.
+8. ``YTERM(a)`` takes ``Y - c[1] * a`` for each value ``a``, with ``c[1]``
+   from the active set, and ``Y`` takes the sample ports.
 
 In this notation symbol ``m`` is registered in the feeder at the end of
 enabled cycle ``m`` and in the tile at the end of cycle ``m + 1``. Its tail
@@ -229,22 +231,27 @@ after it was presented, against the limit of 20.
 
 The tile registers the sample again because the sample reaches all 32
 candidate sums of the pair. Driven from a pin, that fanout tree took 1.5 ns
-of the candidate cycle at placement, and the cycle missed by 1.2 ns. Each of
-the four copies of ``YT`` serves the candidates of two predecessor states,
-as does each of four copies of the delayed tap 1 (section 4.4). The
-extra stage adds one enabled cycle of latency and one step of the reset
-sample 0 at the start of the trellis. A commit now reaches one symbol
-earlier than before (section 4.4).
+of the candidate cycle at placement, and the cycle missed by 1.2 ns. The
+register holds the sample less the tap-1 product of each of the five symbol
+values, so that each candidate selects its term by its slice and the
+candidate cycle forms no product. Each of its two copies serves the
+candidates of four predecessor states. The extra stage adds one enabled cycle of
+latency and one step of the reset sample 0 at the start of the trellis. A
+commit now reaches one symbol earlier than before (section 4.4).
 
 The tap-2 product joins the partial tail one enabled cycle ahead of the
 candidates, once for each of the two slices of every state's new origin. The
-candidate cycle then takes ``YT``, ``PSUM`` and the tap-1 product through one
-carry-save row before the slicers, where it took two rows and the tap-2
-product before. ``PSUM`` holds 224 bits per tile in place of the 112 of the
-single partial tail, and the delayed copies of ``c[2]`` are gone. The sum
-of taps 4 and up stays in carry-save form through the decision's select, so
-that one prefix adder ends the partial tails' cycle. The candidate values
-are unchanged bit for bit.
+candidate cycle then takes the selected ``YTERM`` entry and ``PSUM``
+straight into the slicers. ``PSUM`` holds 224 bits per tile in place of the
+112 of the single partial tail, and the delayed copies of ``c[2]`` are gone.
+
+The partial tails are formed ahead of the decisions. For each predecessor
+``x`` and subset bit, the tile sums taps 3 to ``TAPS`` in carry-save form,
+and it forms the tap-2 product of each slice of each candidate of ``x``.
+The decision then selects one of eight such sums and products, and one
+carry-save row and one prefix adder end the cycle, so the decision no longer
+passes a product or the far tail's rows. The candidate values are unchanged
+bit for bit.
 
 3.3 Decision broadcast
 ----------------------
@@ -357,8 +364,9 @@ true value.
 ------------------------
 
 The tail terms of taps 2 to ``TAPS`` are formed one enabled cycle before
-that of tap 1. The tile therefore keeps four copies of the active ``c[1]``
-that follow the active set one enabled cycle late. A commit in enabled cycle
+that of tap 1. The tile therefore forms the tap-1 terms of ``YTERM`` from
+the active ``c[1]`` one enabled cycle ahead of the candidates that use them,
+so that they follow the active set one enabled cycle late. A commit in enabled cycle
 ``t`` reaches the terms of taps 2 to ``TAPS`` from cycle ``t + 1`` and that
 of tap 1 from cycle ``t + 2``. Every symbol is thus decoded with one
 coefficient set: the old one up to symbol ``t - 1``, the new one from symbol
@@ -515,8 +523,8 @@ strict antenna check had read at a Metal4 ratio of 389.9 against 200
 ======
 
 Every flip-flop is a scan flip-flop with an asynchronous reset
-(``sg13g2_sdfrbpq_1``). Each tile stitches its 857 flops into three chains of
-285 and 286 flops by placement (tile-11). The top's own 3,400 flops take
+(``sg13g2_sdfrbpq_1``). Each tile stitches its 889 flops into three chains of
+295 to 297 flops by placement (tile-18). The top's own 3,400 flops take
 twelve chains of 276 to 284 flops, within 10% of the tiles' chains and under
 the limit of 300, so the design has 24 chains: three per tile and twelve of the top's own, declared in the
 RTL as ``TILE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS``. The ring segment's
@@ -684,8 +692,7 @@ check against the edges of an unrelated clock has no meaning, so it is
 dropped on these paths alone.
 
 The sample budget is the specification's 1.6 ns. The sample now ends in the
-tile's own four sample registers (section 3.2), so its pin-to-register path
-is short. Each pair's feeder register still sits beside its tile's pin block,
+tile's own ``YTERM`` register (section 3.2), through one 11-bit adder. Each pair's feeder register still sits beside its tile's pin block,
 so the top's part of the sample row is the path from the west edge to that
 register, 2.9 ns plus up to 1.8 mm of buffered wire, within one cycle. An
 earlier budget of 0.8 ns, with the sample driving the candidate sums from the
