@@ -56,8 +56,8 @@ export REMOVE_ABC_BUFFERS = 1
 # placements and layer settings, most of them in the survivor and
 # coefficient cells of the south-west quarter, and never converged
 # (tile-16). The tile therefore keeps this outline.
-export DIE_AREA  ?= 0 0 1104.96 385.56
-export CORE_AREA ?= 2.88 3.78 1102.08 381.78
+export DIE_AREA  ?= 0 0 1104.96 438.48
+export CORE_AREA ?= 2.88 3.78 1102.08 434.70
 
 export MAKE_TRACKS        = $(TCD_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL      = $(TCD_FLOW)/common/fastroute.tcl

@@ -11,18 +11,18 @@ set die   [$block getDieArea]
 # ============================================================================
 
 # All pins sit on the south edge in one block at the east end, which faces the
-# die's middle once the tile is placed (tiles 2 and 3 are mirrored). From west
-# to east: the slow coefficient and sample inputs, test, clock and enable, then
-# the buses to and from the ACS region, the candidates outermost.
+# die's middle once the tile is placed. From west to east: the slow
+# coefficient and sample inputs, test, the candidates, clock, reset and
+# enable, and the decisions at the corner, nearest the hub.
 set pin_order {
   coef_addr* coef_wdata* coef_write coef_commit coef_rdata*
   sample*
   test_mode scan_en scan_in* scan_out*
-  clk rst_n enable
   oldest_symbol*
-  acs_decision*
-  cand_metric_b*
   cand_metric_a*
+  cand_metric_b*
+  clk rst_n enable
+  acs_decision*
 }
 
 set pin_names {}

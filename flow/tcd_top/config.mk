@@ -91,7 +91,7 @@ export MAX_ROUTING_LAYER  = Metal5
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY          = 0.60
+export PLACE_DENSITY          = 0.62
 
 # Placement and its repair see the tree and the routed wires through a
 # model (runs/model-1.rst): the long nets' extracted resistance and
