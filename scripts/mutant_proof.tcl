@@ -35,15 +35,17 @@ proc lost_reset {high low} {
   }
 }
 
-# Bit 4 of the tap-2 magnitude of state 3 and one slice (0 for A), inverted
-# whenever bit 0 of the slice symbol is clear
+# Bit 4 of the tap-2 magnitude of predecessor 3, subset bit 0 and one slice
+# (0 for A), inverted whenever bit 0 of the slice symbol is clear. Slice A
+# symbols are even only in the first enabled cycle after reset, when every
+# decision still takes branch 0 and so never chooses predecessor 3.
 proc tap2 {origin} {
   global out
   set stream [open rtl/tcd_tail.sv]
   set text [read $stream]
   close $stream
-  set original {widen_product(tap_product(active[1], next_origin_slice[state][origin])),}
-  set mutated  {widen_product(tap_product(active[1], next_origin_slice[state][origin]) ^ ((state == 3 && origin == ORIGIN && !next_origin_slice[state][origin][0]) ? 10'd16 : 10'd0)),}
+  set original {biased_product(tap_product(active[1], tap2_symbol))}
+  set mutated  {biased_product(tap_product(active[1], tap2_symbol) ^ ((state == 3 && subset == 0 && origin == ORIGIN && !tap2_symbol[0]) ? 10'd16 : 10'd0))}
   if {[string first $original $text] < 0} {
     error "rtl/tcd_tail.sv no longer holds the tap-2 product"
   }
@@ -222,8 +224,8 @@ if {$invariant} {
   yosys opt_clean
   yosys design -stash tail
   set arguments {-seq 1}
-  for {set state 0} {$state < 8} {incr state} {
-    lappend arguments -set "in_next_origin_slice\[[expr {6 * $state}]\]" 1
+  for {set entry 0} {$entry < 16} {incr entry} {
+    lappend arguments -set "in_candidate_slice\[[expr {6 * $entry}]\]" 1
   }
   prove tail tail [list {*}$arguments -prove gold_next_partial_tail gate_next_partial_tail]
 
@@ -241,8 +243,8 @@ if {$invariant} {
                  -prove-skip 1 {*}[odd -prove u_bm1d.u_candidate_slice.q]]
   prove slices slices $arguments
   set arguments [list -seq 1 -set scan_en 0 -set test_mode 0 {*}[odd -set u_bm1d.u_candidate_slice.q.i]]
-  for {set state 0} {$state < 8} {incr state} {
-    lappend arguments -prove "next_origin_slice\[[expr {6 * $state}]\]" 1
+  for {set entry 0} {$entry < 16} {incr entry} {
+    lappend arguments -prove "u_tail.candidate_slice\[[expr {6 * $entry}]\]" 1
   }
   prove tail_inputs slices $arguments
 }
