@@ -103,6 +103,13 @@ eco-5      tcd_top   same, reach 40 um (sign-off;      -2.256    -806.8    +0.01
 eco-6      tcd_top   ECO round with the tile's inputs  -1.82     -563.1    +0.045    ..                     0                 ..                       antenna-1.rst
                      given a gate area (flow)
 signoff-7  tcd_top   whole sign-off run on eco-6       -2.23     -796.9    +0.026    0                      ..                626,382 (85.9%)          signoff-7.rst
+tile-18a   tcd_tile  placement, new budgets and        -0.90     -40.27    ..        ..                     ..                216,529 of cells         tile-18.rst
+                     0.30 ns model, frozen RTL
+tile-18b   tcd_tile  same, ABC speed script, not kept  -1.93     -258.06   ..        ..                     ..                242,489 of cells         tile-18.rst
+tile-18c   tcd_tile  same, sample terms per candidate  -0.18     -0.57     ..        ..                     ..                268,384 of cells         tile-18.rst
+                     (1,133 flops), not kept
+tile-18    tcd_tile  same, partial tails ahead of the  -0.45     -10.98    ..        ..                     ..                260,399 of cells         tile-18.rst
+                     decisions, sample terms
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,

@@ -27,4 +27,16 @@ Order  Reason                                                   Change
        ``read_waiting`` outlives the ring reset, so the next    (signoff bench, 16 of 16 items). The change is in the top
        COEF_READ completes at its first enabled cycle with      alone, so the tile is not built again for it.
        the dropped read's value.
+3      Signoff-4 missed setup in the tile by -0.70 ns from      ``tcd_tail`` forms, for each predecessor and subset bit, taps
+       the active coefficients through the partial tail, by     3 to ``TAPS`` in a balanced carry-save tree and every tap-2
+       -0.50 ns to ``cand_metric_b`` and by -0.45 ns from       product ahead of the decision, which then selects one-hot
+       ``acs_decision``. Tile-17 showed that an earlier         ahead of one carry-save row and a prefix adder whose group
+       coefficient clock does not close them. Under the         generates are kept as nets. ``tcd_bm1d`` replaces the sample
+       redesigned top's budgets (``acs_decision`` at 1.0 ns,    copies and the delayed tap 1 with ``YTERM``, the sample less
+       candidates required at 5.25 ns) the tile of the frozen   the tap-1 product of each symbol value, so the candidates
+       RTL placed at -0.90 ns on the candidates (tile-18).      start from registers with no product. The ports and ``PSUM``
+                                                                are unchanged and every port value is bit-exact. At
+                                                                placement with the new budgets the tails reach +0.10 ns, the
+                                                                decisions +0.06 ns and the candidates -0.45 ns, and the cell
+                                                                area grows by 20% (tile-18).
 =====  =======================================================  ==============================================================
