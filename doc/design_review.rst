@@ -87,6 +87,42 @@ C2    high      The candidate cycle still missed by 0.71 ns at placement,    The
                 global routing once tap 2 joined them (tile-11).             up to one prefix adder. Sections 3.1, 3.2, 4.4, 8 follow.  
 ====  ========  ===========================================================  ===========================================================  ===========================================
 
+The following table gives the review of the redesign for release 1.1: the
+floorplan in two tile rows around a hub, the crossing budgets derived again,
+the enable spine, the tile's arithmetic and the ACS loop. The review worked
+from the requirements, the specification and each change alone.
+
+====  ========  ===========================================================  ===========================================================  ===========================================
+ID    Severity  Failing case                                                 Fix                                                          Covered by
+====  ========  ===========================================================  ===========================================================  ===========================================
+D1    high      A tile of 1,104.96 x 385.56 um holds the frozen 242,497 um2  The redesigned tile's cells set its height at the 58%        tile placement and global route at the
+                at 58.4%, the figure at which tile-16 did not route on       start, 438.48 um; Metal1 is opened to the tile's signals.    outline (tile-19); die-area goal listed
+                Metal2 to Metal4, and the 58% start needs more than the      The die-area goal is listed as pending.                      as pending
+                427,000 um2 limit at that width.
+D2    medium    The tile's path from ``acs_decision`` through the origin     Listed in section 9.4 as its own row; the tile's timer       tile placement: decisions to candidates
+                slices to ``cand_metric`` gets 7.27 - 0.22 - 1.47 - 1.38 =   holds it to the two budgets, which the tile meets at         (tile-18, top-23)
+                4.20 ns from the two budgets, although both ends are hub     placement, so no exception is written.
+                registers on one clock branch, which leave about 5.2 ns.
+D3    medium    The enable spine's four tile branches left one tap 116 um    A spine stop at the hub, each branch straight to its pin,    placed top: tile enable pins at 4.22 ns
+                east of the hub and ran back west, 8 stages over 1,670 um,   every branch net held from repair; the tile pin budget is    (top-22)
+                about 4.4 ns at the tile pin against 4.1 ns.                 4.3 ns, derived in section 9.4.
+D4    medium    The channel between tiles 2 and 3 is left free for the       Not changed: the legalizer cannot move the port buffers      CI's unconnected-supply check of the
+                south pins' port buffers and the clock's root buffer, so     and the root buffer 400 um across a tile, so the channel     placed top; global connect of the top
+                it is not plain, and no strap of the top's grid is shown     holds them beside their pins. The grid's rows in the
+                inside it.                                                   channel reach the TopMetal1 strap that crosses it.
+D5    low       The crossing total counts one register offset, rounds the    Section 9.4 restated: the tile's own offset and tree are     section 9.4
+                unshared derate down and takes the flop's setup at a         seen by the tile's timer, the hub's offset is the 0.30 ns,
+                low slew.                                                    the setup is the worst path's of signoff-7.
+D6    low       The enable's split of 1.2 ns in the top and 1.5 ns in the    Split again: 1.4 ns in the top to the pin by 4.3 ns, 2.08    section 9.4; placed top (top-22)
+                tile left about 0.6 ns of the cycle unassigned.              ns inside the tile.
+D7    low       The tile's candidate outputs see 20 fF, while up to 400 um   The top buffers each candidate net at the tile's pin         placed top: candidates' return class
+                of wire to the hub registers is about 98 fF.                 (repair of long nets), so the tile's load stays a buffer's
+                                                                             input and a short wire.
+D8    low       Section 6.1 and the tile's settings still gave the old       Text corrected; every branch net is kept as built.           section 6; ``flow/tcd_top/enable_tree.tcl``
+                outline, and only each enable branch's last net was held
+                from repair.
+====  ========  ===========================================================  ===========================================================  ===========================================
+
 2 Status of the covering runs
 =============================
 
