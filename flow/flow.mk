@@ -112,10 +112,9 @@ flow-place: tile-place top-place
 CI_WORK    = $(TCD_BUILD)/ci/tcd_tile
 CI_RESULTS = $(CI_WORK)/$(RESULTS)/tcd_tile/base
 
-# The tile's outline starts at 51%, not the specification's 58%, at which it
-# did not route on Metal2 to Metal4 (tile-16). The checks in CI hold the
-# placed tile to its own outline; the final check holds it to 58% and fails.
-TILE_START_TARGET = 51
+# The tile's outline is derived at the specification's 58% start
+# (flow/tcd_tile/config.mk), which the checks in CI hold it to.
+TILE_START_TARGET = 58
 
 ci-flow:
 	$(TILE_ORFS) WORK_HOME=$(CI_WORK) 3_3_place_gp

@@ -49,26 +49,48 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ============================================================================
 
-# Outline from routing: the cells from synthesis start at 50% of a
-# 531.84 x 854.28 um core and reach 67% once placement buffers and the tree
-# are in. At the specification's 58% start (537.60 x 793.80 um) global
-# routing on Metal2 to Metal4 overflowed 1,100 to 3,600 gcells in five
-# placements and layer settings, most of them in the survivor and
-# coefficient cells of the south-west quarter, and never converged
-# (tile-16). The tile therefore keeps this outline.
-export DIE_AREA  ?= 0 0 537.60 861.84
-export CORE_AREA ?= 2.88 3.78 534.72 858.06
+# Outline from the synthesized area at the specification's 58% start. The
+# cells are counted as the floorplan sees them, without ABC's buffers and
+# with every flop a scan flop, so the floorplan check reads 58% on them. The
+# width is kept and the height is whole rows, on the 0.48 um site and 0.42
+# um track grid. At 537.60 um of width the tile is 748.44 um tall for the
+# netlist of tile-19.
+TILE_UTILIZATION = 58
+TILE_WIDTH       = 537.60
+
+# Computed by outline.py once the synthesis report exists, and then only
+# once in each make, since the flow expands these variables many times.
+TILE_STAT        = $(wildcard $(REPORTS_DIR)/synth_stat.txt)
+TILE_OUTLINE     = $(or $(TILE_OUTLINE_SET),$(if $(TILE_STAT),$(eval TILE_OUTLINE_SET := $$(shell python3 \
+                     $(TCD_FLOW)/tcd_tile/outline.py $(TILE_STAT) $(SC_LEF) $(TILE_UTILIZATION) $(TILE_WIDTH))))$(TILE_OUTLINE_SET))
+export DIE_AREA  ?= $(wordlist 1,4,$(TILE_OUTLINE))
+export CORE_AREA ?= $(wordlist 5,8,$(TILE_OUTLINE))
 
 export MAKE_TRACKS        = $(TCD_FLOW)/common/tracks.tcl
-export FASTROUTE_TCL      = $(TCD_FLOW)/common/fastroute.tcl
+export FASTROUTE_TCL      = $(TCD_FLOW)/tcd_tile/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(TCD_FLOW)/tcd_tile/floorplan.tcl
 export PDN_TCL            = $(TCD_FLOW)/tcd_tile/pdn.tcl
-export MIN_ROUTING_LAYER  = Metal2
+export MIN_ROUTING_LAYER  = Metal1
 export MAX_ROUTING_LAYER  = Metal4
 
 # ============================================================================
 # Placement
 # ============================================================================
+
+# The placement steps time setup with 0.30 ns more uncertainty, for the
+# tree that is not yet built (place.sdc).
+export PRE_GLOBAL_PLACE_TCL = $(TCD_FLOW)/tcd_tile/place.tcl
+export PRE_RESIZE_TCL       = $(TCD_FLOW)/tcd_tile/resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(TCD_FLOW)/tcd_tile/place.sdc
+
+# Global placement only: the survivor exchange in a region at 55% at the
+# west edge, centred at 55% of the height (centre x and y as fractions of
+# the core, density, width over height), and the south-west corner held to
+# 40% over 150 x 150 um. Left free, the exchange packed to 90% and more,
+# and the coefficient banks filled the corner. Both places overflowed in
+# global routing after the tree, 1,380 in all (tile-19).
+export TCD_SURVIVOR_REGION = 0 0.55 0.55 1.0
+export TCD_CORNER_BLOCKAGE = 150 150 0.4
 
 export PLACE_DENSITY          = 0.66
 export GPL_TIMING_DRIVEN      = 1
@@ -102,13 +124,12 @@ export POST_CTS_TCL           = $(TCD_FLOW)/common/cts.tcl
 # Routing
 # ============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(TCD_FLOW)/common/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TCD_FLOW)/tcd_tile/global_route.tcl
 
-# Repair at global routing, by sizing and swaps as after the tree. In tile-9
-# its resized cells sent the incremental route over capacity (GRT-0232); the
-# placement of tile-15 leaves Metal3 at 46% and the repair routes, gaining
-# about 0.25 ns on the router's parasitics.
-export SKIP_INCREMENTAL_REPAIR = 0
+# No repair at global routing. At the 58% start the repair resized about
+# 1,130 cells, and in three tries the incremental route that follows stopped
+# with GRT-0232 where the full route had no overflow (tile-19), as in tile-9.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Fill without decap cells, which break the Metal1 rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

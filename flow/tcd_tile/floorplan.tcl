@@ -11,30 +11,48 @@ set die   [$block getDieArea]
 # ============================================================================
 
 # All pins sit on the south edge in one block at the east end, which faces the
-# die's middle once the tile is placed (tiles 2 and 3 are mirrored). From west
-# to east: the slow coefficient and sample inputs, test, clock and enable, then
-# the buses to and from the ACS region, the candidates outermost.
-set pin_order {
+# die's middle once the tile is placed. From west to east: the slow
+# coefficient, sample and test pins, the oldest symbols, clock, reset and
+# enable, then the candidates, with the decisions at the corner end, nearest
+# the top's ACS.
+set west_pins {
   coef_addr* coef_wdata* coef_write coef_commit coef_rdata*
   sample*
   test_mode scan_en scan_in* scan_out*
-  clk rst_n enable
   oldest_symbol*
+  clk rst_n enable
+}
+set east_pins {
   acs_decision*
-  cand_metric_b*
-  cand_metric_a*
 }
 
-set pin_names {}
-foreach pattern $pin_order {
-  set group {}
-  foreach port [get_ports $pattern] { lappend group [get_full_name $port] }
-  foreach name [lsort -dictionary $group] {
-    if {$name ni $pin_names} { lappend pin_names $name }
+proc pin_group {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports $pattern] { lappend group [get_full_name $port] }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+
+# Candidates state by state, and within a state the two metrics bit by bit,
+# since one select drives both. Grouped by metric, the select of each state
+# lay between its two groups and its wires crossed the pin block sideways.
+set states     [expr {[llength [get_ports acs_decision*]] / 3}]
+set width      [expr {[llength [get_ports cand_metric_a*]] / $states}]
+set candidates {}
+for {set state 0} {$state < $states} {incr state} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set index [expr {$state * $width + $bit}]
+    lappend candidates "cand_metric_b\[$index\]" "cand_metric_a\[$index\]"
   }
 }
-if {[llength $pin_names] != [llength [get_ports *]]} {
-  error "pin block holds [llength $pin_names] of [llength [get_ports *]] ports"
+
+set pin_names [concat [pin_group $west_pins] [pin_group $candidates] [pin_group $east_pins]]
+set ports [llength [get_ports *]]
+if {[llength [lsort -unique $pin_names]] != $ports || [llength $pin_names] != $ports} {
+  error "pin block holds [llength $pin_names] names, [llength [lsort -unique $pin_names]] distinct, for $ports ports"
 }
 
 # Two Metal2 tracks per pin, ending 5 um short of the east corner

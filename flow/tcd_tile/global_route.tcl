@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : tile layer capacity for global routing
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(TCD_GRT_ADJUST)]} {
+  # A trial set of adjustments, as layer and figure pairs, for a scratch run
+  foreach {layers figure} $::env(TCD_GRT_ADJUST) {
+    set_global_routing_layer_adjustment $layers $figure
+  }
+} else {
+  # The cells' own shapes leave the router about 3% of the horizontal
+  # capacity on Metal1, so Metal3 carries nearly all horizontal wire. Metal2
+  # keeps room for pin access, as before. At 0.15 on Metal3 the 58% tile
+  # kept 18 to 46 horizontal overflows above the candidate pins. At 0.10 the
+  # route cleared them only after it dropped the spacing rule of two clock
+  # nets, at 0.05 in 18 extra iterations (tile-19).
+  set_global_routing_layer_adjustment Metal1 0.5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.05
+  set_global_routing_layer_adjustment Metal4 0.15
+}
