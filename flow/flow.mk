@@ -191,10 +191,17 @@ pictures:
 	  convert $(TOP_REPORTS)/final_all.webp.png -resize 700x -colors 64 $(TCD_ROOT)/runs/$(RUN)_final.png; fi
 
 # The top's placement by group, for the run records: make place-picture RUN=top-14
-.PHONY: place-picture
+.PHONY: place-picture tile-place-picture
 
 place-picture:
 	test -n "$(RUN)"
 	$(OPENROAD) -python -exit $(TCD_ROOT)/scripts/placement_dump.py $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placement.tsv
 	klayout -zz -r $(TCD_ROOT)/scripts/placement_picture.py -rd tsv=$(TOP_WORK)/placement.tsv \
 	  -rd png=$(TCD_ROOT)/runs/$(RUN)_place.png -rd width=700
+
+# The tile's placement by register bank: make tile-place-picture RUN=tile-19
+tile-place-picture:
+	test -n "$(RUN)"
+	$(OPENROAD) -python -exit $(TCD_ROOT)/scripts/placement_dump.py $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/placement.tsv
+	klayout -zz -r $(TCD_ROOT)/scripts/placement_picture.py -rd tsv=$(TILE_WORK)/placement.tsv \
+	  -rd png=$(TCD_ROOT)/runs/$(RUN)_place.png -rd width=400

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Run as: openroad -python -exit scripts/placement_dump.py ODB TSV
-# Each line gives the group, then the box in microns. placement_picture.py
+# Each line gives the group, then the box in microns. In the tile the group is
+# the register bank whose input cone holds the cell. placement_picture.py
 # draws the file.
 
 import sys
@@ -19,6 +20,17 @@ block = database.getChip().getBlock()
 units = block.getDefUnits()
 
 LOOP = ("u_acs.", "u_select.")
+
+# Tile banks, in the order in which they claim the cells of their input cones
+BANKS = (
+    ("survivor", "u_survivor.u_survivor."),
+    ("origin", "u_survivor.u_origin."),
+    ("tail", "u_tail."),
+    ("candidate", "u_bm1d."),
+    ("coefficient", "u_coeff."),
+    ("sample", "u_sample."),
+)
+OUTPUTS = {"cand_metric": "candidate", "oldest_symbol": "survivor", "coef_rdata": "coefficient"}
 
 
 def group_of(inst):
@@ -38,6 +50,35 @@ def group_of(inst):
     return "logic"
 
 
+def tile_groups():
+    # Each bank claims its registers, then every unclaimed cell in the input
+    # cones of those registers and of its output ports, up to other registers
+    groups = {}
+    for bank, prefix in BANKS:
+        nets = []
+        for inst in block.getInsts():
+            if inst.getName().replace("\\", "").startswith(prefix):
+                groups[inst.getName()] = bank
+                if inst.getMaster().isSequential():
+                    nets += [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
+        for bterm in block.getBTerms():
+            if any(bterm.getName().startswith(port) and OUTPUTS[port] == bank for port in OUTPUTS) and bterm.getNet():
+                nets.append(bterm.getNet())
+        while nets:
+            net = nets.pop()
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if not iterm.isOutputSignal() or inst.getName() in groups or inst.getMaster().isSequential():
+                    continue
+                groups[inst.getName()] = bank
+                nets += [term.getNet() for term in inst.getITerms() if term.isInputSignal() and term.getNet()]
+    return groups
+
+
+tile = block.getName() == "tcd_tile"
+if tile:
+    banks = tile_groups()
+
 count = 0
 with open(sys.argv[2], "w") as output:
     die = block.getDieArea()
@@ -48,6 +89,8 @@ with open(sys.argv[2], "w") as output:
         group = group_of(inst)
         if group is None:
             continue
+        if tile:
+            group = banks.get(inst.getName(), "other")
         box = inst.getBBox()
         output.write("%s\t%g\t%g\t%g\t%g\n" % (group, box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units))
         count += 1

@@ -25,6 +25,13 @@ COLOURS = {
     "logic":         0x6baed6,
     "register":      0x31a354,
     "loop_register": 0xd7301f,
+    "survivor":      0xd7301f,
+    "origin":        0xfc8d59,
+    "tail":          0x3182bd,
+    "candidate":     0x31a354,
+    "coefficient":   0x756bb1,
+    "sample":        0x636363,
+    "other":         0xbdbdbd,
 }
 
 layout = pya.Layout()
