@@ -103,10 +103,18 @@ eco-5      tcd_top   same, reach 40 um (sign-off;      -2.256    -806.8    +0.01
 eco-6      tcd_top   ECO round with the tile's inputs  -1.82     -563.1    +0.045    ..                     0                 ..                       antenna-1.rst
                      given a gate area (flow)
 signoff-7  tcd_top   whole sign-off run on eco-6       -2.23     -796.9    +0.026    0                      ..                626,382 (85.9%)          signoff-7.rst
+tile-19a   tcd_tile  58% start, Metal1-4, no region,   ..        ..        ..        1,380 after the tree   ..                ..                       tile-19.rst
+                     routed after the tree
+tile-19b   tcd_tile  wide outline, 58%, after the      ..        ..        ..        2,239                  ..                ..                       tile-19.rst
+                     tree, not kept
+tile-19p   tcd_tile  placement, 58%, exchange region   -0.023    -0.02     ..        ..                     ..                58.4% at start           tile-19.rst
+tile-19    tcd_tile  global route, Metal1-4, no        -2.02     -226.3    +0.068    0                      ..                402,361 die (75.7%)      tile-19.rst
+                     repair
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
-``top-4_place.png`` (fenced) and ``top-5_place.png``. Routed pictures:
+``top-4_place.png`` (fenced) and ``top-5_place.png``. ``tile-19_place.png``
+shows the tile at its 58% start by register bank (``make tile-place-picture``). Routed pictures:
 ``tile-10_final.png``, ``tile-15_final.png`` (the rebuilt tile of signoff-4, its pin block at the east end of the south edge), ``top-12_final.png`` and ``top-20_final.png`` (the first clean route of the current top; ``make pictures``). The
 sign-off runs are in ``signoff-1.rst``, and the flat timing and clock skew
 of their levels in ``flat-1.rst``. ``top-13_place.png`` and ``top-14_place.png``
