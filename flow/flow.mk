@@ -112,10 +112,9 @@ flow-place: tile-place top-place
 CI_WORK    = $(TCD_BUILD)/ci/tcd_tile
 CI_RESULTS = $(CI_WORK)/$(RESULTS)/tcd_tile/base
 
-# The tile's outline starts at 51%, not the specification's 58%, at which it
-# did not route on Metal2 to Metal4 (tile-16). The checks in CI hold the
-# placed tile to its own outline; the final check holds it to 58% and fails.
-TILE_START_TARGET = 51
+# The tile's outline is derived at the specification's 58% start
+# (flow/tcd_tile/config.mk), which the checks in CI hold it to.
+TILE_START_TARGET = 58
 
 ci-flow:
 	$(TILE_ORFS) WORK_HOME=$(CI_WORK) 3_3_place_gp
@@ -192,10 +191,17 @@ pictures:
 	  convert $(TOP_REPORTS)/final_all.webp.png -resize 700x -colors 64 $(TCD_ROOT)/runs/$(RUN)_final.png; fi
 
 # The top's placement by group, for the run records: make place-picture RUN=top-14
-.PHONY: place-picture
+.PHONY: place-picture tile-place-picture
 
 place-picture:
 	test -n "$(RUN)"
 	$(OPENROAD) -python -exit $(TCD_ROOT)/scripts/placement_dump.py $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placement.tsv
 	klayout -zz -r $(TCD_ROOT)/scripts/placement_picture.py -rd tsv=$(TOP_WORK)/placement.tsv \
 	  -rd png=$(TCD_ROOT)/runs/$(RUN)_place.png -rd width=700
+
+# The tile's placement by register bank: make tile-place-picture RUN=tile-19
+tile-place-picture:
+	test -n "$(RUN)"
+	$(OPENROAD) -python -exit $(TCD_ROOT)/scripts/placement_dump.py $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/placement.tsv
+	klayout -zz -r $(TCD_ROOT)/scripts/placement_picture.py -rd tsv=$(TILE_WORK)/placement.tsv \
+	  -rd png=$(TCD_ROOT)/runs/$(RUN)_place.png -rd width=400
