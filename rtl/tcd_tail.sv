@@ -41,20 +41,33 @@ module tcd_tail
   // free slot of a carry row.
   for (genvar state = 0; state < STATES; state++) begin : g_state
     logic [TAPS:4][TAIL_WIDTH-1:0] far;
-    logic [1:0][TAIL_WIDTH-1:0]    first_rows;
-    logic [1:0][TAIL_WIDTH-1:0]    bias_rows;
-    logic [1:0][TAIL_WIDTH-1:0]    second_rows;
     logic [1:0][TAIL_WIDTH-1:0]    far_rows;
 
     for (genvar tap = 4; tap <= TAPS; tap++) begin : g_tap
       assign far[tap] = biased_product(tap_product(active[tap-1], survivor[state][tap-4]));
     end
 
-    // Taps 4 and up with the bias, in three rows of carry-save adders
-    assign first_rows  = carry_save(far[4], far[5], far[6], survivor[state][0][SYMBOL_WIDTH-1]);
-    assign bias_rows   = carry_save(far[7], far[8], BIAS, survivor[state][1][SYMBOL_WIDTH-1]);
-    assign second_rows = carry_save(first_rows[0], first_rows[1], bias_rows[0], survivor[state][2][SYMBOL_WIDTH-1]);
-    assign far_rows    = carry_save(second_rows[0], second_rows[1], bias_rows[1], survivor[state][3][SYMBOL_WIDTH-1]);
+    // Taps 4 and up with the bias: at 8 taps in three rows of carry-save
+    // adders, at any other length in a chain of them. Each row takes the
+    // carry of one negative product, the last one's going to the tap-3 row.
+    if (TAPS == 8) begin : g_tree
+      logic [1:0][TAIL_WIDTH-1:0] first_rows;
+      logic [1:0][TAIL_WIDTH-1:0] bias_rows;
+      logic [1:0][TAIL_WIDTH-1:0] second_rows;
+
+      assign first_rows  = carry_save(far[4], far[5], far[6], survivor[state][0][SYMBOL_WIDTH-1]);
+      assign bias_rows   = carry_save(far[7], far[8], BIAS, survivor[state][1][SYMBOL_WIDTH-1]);
+      assign second_rows = carry_save(first_rows[0], first_rows[1], bias_rows[0], survivor[state][2][SYMBOL_WIDTH-1]);
+      assign far_rows    = carry_save(second_rows[0], second_rows[1], bias_rows[1], survivor[state][3][SYMBOL_WIDTH-1]);
+    end else begin : g_chain
+      logic [TAPS:5][1:0][TAIL_WIDTH-1:0] chain_rows;
+
+      assign chain_rows[5] = carry_save(BIAS, far[4], far[5], survivor[state][0][SYMBOL_WIDTH-1]);
+      for (genvar tap = 6; tap <= TAPS; tap++) begin : g_link
+        assign chain_rows[tap] = carry_save(chain_rows[tap-1][0], chain_rows[tap-1][1], far[tap], survivor[state][tap-5][SYMBOL_WIDTH-1]);
+      end
+      assign far_rows = chain_rows[TAPS];
+    end
 
     for (genvar subset = 0; subset < 2; subset++) begin : g_subset
       logic [SYMBOL_WIDTH-1:0]    tap3_symbol;
@@ -64,7 +77,7 @@ module tcd_tail
       assign near_rows          = carry_save(far_rows[0],
                                              far_rows[1],
                                              biased_product(tap_product(active[2], tap3_symbol)),
-                                             survivor[state][4][SYMBOL_WIDTH-1]);
+                                             survivor[state][TAPS-4][SYMBOL_WIDTH-1]);
       assign near[state][subset] = {tap3_symbol[SYMBOL_WIDTH-1], near_rows};
 
       for (genvar origin = 0; origin < 2; origin++) begin : g_origin
