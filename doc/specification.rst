@@ -277,6 +277,39 @@ the origin and 1 for the B slice. ``oldest_symbol[3*s +: 3]`` is element 13 of
 when ``t >= 18``, and low in every other cycle. It then marks the final
 decision of symbol ``t - 18``. Its register runs on the free clock.
 
+3.6 ACS loop
+------------
+
+The ACS cycle is a loop of one enabled cycle: the hub's decision registers
+select each origin's candidate metrics (step 6), and the compare of those
+metrics gives the next decisions. It cannot be pipelined without changing
+the decisions' timing at the ports, so its logic must fit one cycle. At the
+slow corner the cycle leaves 7.27 - 0.22 - 0.35 = 6.70 ns of data path, with
+the setup of the scan flop that ends it.
+
+From synthesis to sign-off the loop's worst path lost 3.4 ns on top-20: 1.1
+ns of wire buffers across 1,060 um of the strip, 0.46 ns of derated clock
+difference on a tree shared only at the root, 0.4 to 0.6 ns where the tree's
+repair was legalized in a crowded select, and the rest in the slow corner's
+capacitance and load (model-1). The hub of section 6 takes the wire out,
+and its clock branch (section 7) brings the clock's part to about 0.22 ns.
+That leaves about 2.2 ns of loss, so the loop must arrive at about 6.70 -
+2.2 = 4.5 ns at synthesis, with an ideal clock and no wires, where the loop
+of the freeze arrived at 5.6 ns.
+
+The loop of the freeze ran three carry chains in series on the branch side
+(the 2D sum, the 4D sum, then the three-operand difference against the
+spread of the state metrics) and a subtraction for the spread on the state
+side. The loop now computes each candidate's path metric directly, as the
+state metric of its origin plus its two 2D metrics in one three-operand sum
+(a carry-save row and one adder), so no 4D metric and no spread is formed.
+All 28 pairs of each state's eight path metrics are then compared in the
+modulo order of section 2.6 by a comparator that forms only the carry into
+the top bit, by a parallel prefix, and the top bits' sum. The loop arrives
+at 4.53 ns at synthesis against 5.61 ns, on 16% less area, and is proved
+equal register by register to the loop of the freeze (acs-loop-3). The path
+metric registers take the same sums as before.
+
 4 Coefficients and adaptation
 =============================
 

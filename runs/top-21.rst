@@ -55,3 +55,57 @@ corner, read in a session of its own on each database: raw is the flow's
 placement estimate, model adds the model of the specification's section 9.6
 (the hub's figure of 0.22 ns for the loop in top-22 on, 0.43 ns before).
 
+==========================================  ========  ========  ========  ========
+Run (tile views, RTL, placement flow)       Loop      Decision  Return    Enable
+==========================================  ========  ========  ========  ========
+top-20, one tile row (model-1), raw         -0.377    +0.375    +0.623    +0.198
+top-20, model                               -1.681    -0.478    +0.088    -0.821
+top-21, 385.56 um tile, frozen RTL, raw     -0.167    +0.421    +1.002    +0.182
+top-21, model                               -1.350    -0.443    +0.468    -1.273
+top-22, model in the placement steps, raw   -0.142    +0.682    +0.980    +0.955
+top-22, model                               -0.789    +0.016    +0.438    +0.085
+top-23, 438.48 um tile of tile-18, raw      -0.026    +0.758    +1.172    +1.129
+top-23, model                               -0.795    +0.033    +0.647    +0.116
+==========================================  ========  ========  ========  ========
+
+Two rows alone (top-21) gained 0.21 to 0.38 ns on the loop and the
+candidates' return over top-20 before any other change. Placing and
+repairing under the model (top-22) brought the decisions and the enable
+within it. The enable of top-21 ran from a ``sg13g2_buf_1`` port buffer
+through the repair's tree of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells
+across the strip to the output stage's gates at the east end; the spine of
+top-22 reaches the four tile pins at 4.21 to 4.22 ns with the model's wires
+and the derate, against 4.3 ns. The loop is the one class left, at -0.79 ns
+under the model, with the frozen loop logic.
+
+The tree (top-22, top-23)
+-------------------------
+
+In top-22 the hub buffer hung on a leaf of the main tree, so the loop's
+registers came a whole subtree after the others, and the balance padded 1,171
+branches by up to 1.0 ns. ``flow/tcd_top/hub_trunk.tcl`` now feeds the hub
+buffer from the root buffer by a chain of its own and pads it at its input
+alone (top-23)::
+
+    hub_trunk: 1 buffers from the root, loop registers at 2.385 ns against 3.945 ns for the latest other, 15 pads
+    clock_balance: branch arrivals 3.197 to 4.041 ns before, 3.912 to 4.153 ns after
+
+The balance then added 468 pads. The loop's worst path after the tree sees
+0.253 ns of reconvergence credit, against 0.21 ns with the hub on a leaf and
+the root's 0.37 ns shared alone in signoff-7. After the tree's repair (its
+own estimate, propagated clocks) top-23 reads:
+
+=========  ========  ========  ========  ========
+Run        Loop      Decision  Return    Enable
+=========  ========  ========  ========  ========
+top-22     -0.909    +0.248    +0.453    -0.069
+top-23     -0.973    +0.557    -0.154    -0.041
+=========  ========  ========  ========  ========
+
+Both trees end at the recovery check of the core reset: -1.84 and -1.80 ns,
+from ``u_reset_sync.stage2`` through its mux and eleven levels of
+``sg13g2_buf_1`` placement buffers, 6.2 ns of data path to the loop's reset
+pins, launched 3.66 ns late behind the tree builder's delay chain for its
+eleven free registers. The reset needs a distribution of its own, as the
+enable has; none was built here.
+
