@@ -9,7 +9,8 @@ module tcd_acs
   input  logic                                               rst_n,
   input  logic                                               enable,
   input  logic                                               scan_en,
-  input  logic [STATES-1:0][STATES-1:0][BRANCH_WIDTH-1:0]    branch_metric,
+  input  logic [STATES-1:0][1:0][1:0][METRIC_WIDTH:0]       front_metric,
+  input  logic [STATES-1:0][1:0][1:0][METRIC_WIDTH:0]       back_metric,
   output logic [PAIRS-1:0][STATES-1:0][STATES-1:0]           choice,
   output logic [STATES-1:0][PATH_WIDTH-1:0]                  state_metric,
   output logic [PAIRS-1:0][STATES-1:0][SYMBOL_WIDTH-1:0]     acs_decision
@@ -25,9 +26,31 @@ module tcd_acs
   logic [STATES-1:0][STATES-1:0]                 choice_stored;
   logic [PAIRS-1:0][STATES-1:0][STATES-1:0]      pair_choice_stored;
   logic [STATES-1:0][STATES-1:0]                 next_choice_stored;
-  logic [STATES-1:0][STATES-1:0][PATH_WIDTH-1:0] spread;
   logic [PAIRS-1:0][STATES-1:0][SYMBOL_WIDTH-1:0] tile_stored;
   logic [PAIRS-1:0][STATES-1:0][SYMBOL_WIDTH-1:0] next_tile_stored;
+
+  // Modulo order of two path metrics, as tcd_pkg::less, from a prefix
+  // tree for the one carry that the sign of the difference needs
+  function automatic logic path_less(
+    logic [PATH_WIDTH-1:0] left,
+    logic [PATH_WIDTH-1:0] right
+  );
+    logic [PATH_WIDTH-1:0] inverse;
+    logic [PATH_WIDTH-1:0] group_generate;
+    logic [PATH_WIDTH-1:0] group_propagate;
+
+    inverse           = ~right;
+    group_generate    = left & inverse;
+    group_propagate   = left | inverse;
+    group_generate[0] = group_propagate[0];
+    for (int span = 1; span < PATH_WIDTH; span = 2 * span) begin
+      for (int position = PATH_WIDTH - 1; position >= span; position--) begin
+        group_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position-span]);
+        group_propagate[position] = group_propagate[position] & group_propagate[position-span];
+      end
+    end
+    return left[PATH_WIDTH-1] ^ inverse[PATH_WIDTH-1] ^ group_generate[PATH_WIDTH-2];
+  endfunction
 
   // State metrics, selected from the path metrics at the start of the cycle
   for (genvar state = 0; state < STATES; state++) begin : g_state_metric
@@ -45,42 +68,26 @@ module tcd_acs
     end
   end
 
-  // Differences between the state metrics of predecessors
-  for (genvar later = 0; later < STATES; later++) begin : g_later
-    for (genvar earlier = 0; earlier < STATES; earlier++) begin : g_earlier
-      assign spread[later][earlier] = state_metric[later] - state_metric[earlier];
-    end
-  end
-
   for (genvar state = 0; state < STATES; state++) begin : g_state
     logic [STATES-2:0][STATES-1:0] beats;
     logic [STATES-1:0]             winner;
 
-    // Path metric of each candidate
+    // Path metric of each candidate, from the state metric and the two 2D
+    // metrics of its branch and half in one sum
     for (genvar option = 0; option < STATES; option++) begin : g_path
-      assign next_path_metric[state][option] = state_metric[predecessor(state, option / 2)]
-                                             + PATH_WIDTH'(branch_metric[state][option]);
+      localparam int ORIGIN = predecessor(state, option / 2);
+      localparam int SUBSET = branch_subset(state, option / 2);
+
+      assign next_path_metric[state][option] = state_metric[ORIGIN]
+        + PATH_WIDTH'(front_metric[ORIGIN][pair_subset(SUBSET, 0, option % 2)][pair_subset(SUBSET, 1, option % 2)])
+        + PATH_WIDTH'(back_metric[ORIGIN][pair_subset(SUBSET, 2, option % 2)][pair_subset(SUBSET, 3, option % 2)]);
     end
 
-    // All pairs compared: the earlier candidate wins unless the later one
-    // is less in the modulo order, which the difference's sign gives
+    // All pairs of path metrics compared: the earlier candidate wins unless
+    // the later one is less in the modulo order
     for (genvar first = 0; first < STATES - 1; first++) begin : g_first
       for (genvar second = first + 1; second < STATES; second++) begin : g_second
-        localparam int FIRST_ORIGIN  = predecessor(state, first / 2);
-        localparam int SECOND_ORIGIN = predecessor(state, second / 2);
-
-        logic [PATH_WIDTH-1:0] difference;
-
-        if (FIRST_ORIGIN == SECOND_ORIGIN) begin : g_same
-          assign difference = PATH_WIDTH'(branch_metric[state][second])
-                            - PATH_WIDTH'(branch_metric[state][first]);
-        end else begin : g_other
-          assign difference = spread[SECOND_ORIGIN][FIRST_ORIGIN]
-                            + PATH_WIDTH'(branch_metric[state][second])
-                            - PATH_WIDTH'(branch_metric[state][first]);
-        end
-
-        assign beats[first][second] = ~difference[PATH_WIDTH-1];
+        assign beats[first][second] = ~path_less(next_path_metric[state][second], next_path_metric[state][first]);
       end
 
       for (genvar second = 0; second <= first; second++) begin : g_unused

@@ -38,7 +38,8 @@ module tcd_top
   logic [PAIRS-1:0][STATES-1:0][SYMBOL_WIDTH-1:0]         acs_decision;
   logic [PAIRS-1:0][STATES-1:0][STATES-1:0]               choice;
   logic [STATES-1:0][PAIRS-1:0][1:0][METRIC_WIDTH-1:0]    origin_metric;
-  logic [STATES-1:0][STATES-1:0][BRANCH_WIDTH-1:0]        branch_metric;
+  logic [STATES-1:0][1:0][1:0][METRIC_WIDTH:0]            front_metric;
+  logic [STATES-1:0][1:0][1:0][METRIC_WIDTH:0]            back_metric;
   logic [STATES-1:0][PATH_WIDTH-1:0]                      state_metric;
   logic [PAIRS-1:0][SYMBOL_WIDTH-1:0]                     final_decision;
   logic [PAIRS-1:0][3:0]                                  coef_addr;
@@ -195,7 +196,8 @@ module tcd_top
   // Subset metrics
   tcd_bm4d u_bm4d (
     .origin_metric (origin_metric),
-    .branch_metric (branch_metric)
+    .front_metric  (front_metric),
+    .back_metric   (back_metric)
   );
 
   // Add-compare-select
@@ -204,7 +206,8 @@ module tcd_top
     .rst_n         (core_rst_n),
     .enable        (enable),
     .scan_en       (scan_en),
-    .branch_metric (branch_metric),
+    .front_metric  (front_metric),
+    .back_metric   (back_metric),
     .choice        (choice),
     .state_metric  (state_metric),
     .acs_decision  (acs_decision)

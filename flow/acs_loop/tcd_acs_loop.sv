@@ -20,7 +20,8 @@ module tcd_acs_loop
 
   logic [PAIRS-1:0][STATES-1:0][STATES-1:0]            choice;
   logic [STATES-1:0][PAIRS-1:0][1:0][METRIC_WIDTH-1:0] origin_metric;
-  logic [STATES-1:0][STATES-1:0][BRANCH_WIDTH-1:0]     branch_metric;
+  logic [STATES-1:0][1:0][1:0][METRIC_WIDTH:0]         front_metric;
+  logic [STATES-1:0][1:0][1:0][METRIC_WIDTH:0]         back_metric;
 
   // Candidate select
   tcd_select u_select (
@@ -37,7 +38,8 @@ module tcd_acs_loop
   // Subset metrics
   tcd_bm4d u_bm4d (
     .origin_metric (origin_metric),
-    .branch_metric (branch_metric)
+    .front_metric  (front_metric),
+    .back_metric   (back_metric)
   );
 
   // Add-compare-select
@@ -46,7 +48,8 @@ module tcd_acs_loop
     .rst_n         (rst_n),
     .enable        (enable),
     .scan_en       (scan_en),
-    .branch_metric (branch_metric),
+    .front_metric  (front_metric),
+    .back_metric   (back_metric),
     .choice        (choice),
     .state_metric  (state_metric),
     .acs_decision  (acs_decision)
