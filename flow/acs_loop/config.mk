@@ -15,16 +15,17 @@ export PLATFORM        = ihp-sg13g2
 # Sources and constraints
 # ============================================================================
 
-# ACS_VARIANT = csa reads the compare in carry-save form (csa/tcd_acs.sv,
-# runs/acs-loop-2.rst) in place of the design's tcd_acs.
-ACS_VARIANT ?=
-ACS_FILE     = $(if $(filter csa,$(ACS_VARIANT)),$(TCD_FLOW)/acs_loop/csa/tcd_acs.sv,$(TCD_ROOT)/rtl/tcd_acs.sv)
-
 export VERILOG_FILES = $(addprefix $(TCD_ROOT)/rtl/,tcd_pkg.sv tcd_clock_gate.sv tcd_bank.sv \
-                         tcd_select.sv tcd_bm4d.sv) $(ACS_FILE) \
+                         tcd_select.sv tcd_bm4d.sv tcd_acs.sv) \
                        $(TCD_FLOW)/acs_loop/tcd_acs_loop.sv
-export SDC_FILE      = $(TCD_FLOW)/acs_loop/tcd_acs_loop.sdc
-export TCD_SDC_FILE  = $(SDC_FILE)
+
+# Up to the clock tree the loop is timed with the placement model, which adds
+# the clock difference that sign-off measured on the loop's worst path
+# (placement_model.sdc). PLACEMENT_MODEL = 0 leaves it out. The tree stage
+# reads the plain constraints again (flow/common/cts.tcl).
+PLACEMENT_MODEL     ?= 1
+export SDC_FILE      = $(TCD_FLOW)/acs_loop/$(if $(filter 1,$(PLACEMENT_MODEL)),placement_model.sdc,tcd_acs_loop.sdc)
+export TCD_SDC_FILE  = $(TCD_FLOW)/acs_loop/tcd_acs_loop.sdc
 
 export ABC_CLOCK_PERIOD_IN_PS = 7270
 
@@ -56,9 +57,9 @@ export REMOVE_ABC_BUFFERS = 1
 # ============================================================================
 
 # The core is sized from synthesis without its buffers, which the floorplan
-# removes: 298,650 um2 of cells fill 60% of a 705.60 x 703.08 um core.
-export DIE_AREA  = 0 0 741.12 740.88
-export CORE_AREA = 17.76 18.90 723.36 721.98
+# removes: 263,020 um2 of cells fill 60% of a 662.40 x 665.28 um core.
+export DIE_AREA  = 0 0 697.92 703.08
+export CORE_AREA = 17.76 18.90 680.16 684.18
 
 export MAKE_TRACKS       = $(TCD_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL     = $(TCD_FLOW)/common/fastroute.tcl
