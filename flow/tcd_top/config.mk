@@ -116,6 +116,12 @@ export TCD_LOOP_SCALE                    = 0.5
 export TCD_LOOP_THREADS                  = 3
 export POST_RESIZE_TCL                   = $(TCD_FLOW)/common/connect.tcl
 export POST_DETAIL_PLACE_TCL             = $(TCD_FLOW)/common/place_repair.tcl
+
+# Legalization may move a cell up to 600 um across and 400 um up, since a
+# few of the south pairs' feeder flops land in the channel between tiles 2
+# and 3, where the rows are full, and the default reach of 100 rows stopped
+# the step (DPL-0036, top-24).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {600 400}
 export TCD_REPAIR_BUFFERING              = 1
 
 # The tiles' enable pins hang on a trunk of their own from the port buffer,

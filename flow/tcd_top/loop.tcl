@@ -60,4 +60,27 @@ set_thread_count $::env(NUM_CORES)
 foreach inst $anchors {
   $inst setPlacementStatus PLACED
 }
+
+# The second placement can leave a few cells over a tile, farther from the
+# strip than the legalizer reaches (DPL-0036 on three feeder and history
+# flops, top-24). Each is set on the strip's nearer edge first.
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tcd_tile"} { lappend tile_boxes [$inst getBBox] }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
+  lassign [$inst getLocation] x y
+  foreach box $tile_boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+      set edge   [expr {[$box yMin] > $middle ? [$box yMin] - 8000 - [[$inst getMaster] getHeight] : [$box yMax] + 8000}]
+      $inst setLocation $x $edge
+      incr moved
+      break
+    }
+  }
+}
+puts "loop: $moved cells moved off the tiles to the strip"
 estimate_parasitics -placement
