@@ -49,22 +49,12 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ============================================================================
 
-# Outline from the synthesized area at the specification's 58% start. The
-# cells are counted as the floorplan sees them, without ABC's buffers and
-# with every flop a scan flop, so the floorplan check reads 58% on them. The
-# width is kept and the height is whole rows, on the 0.48 um site and 0.42
-# um track grid. The width is what two tiles and their channel take in the
-# top's core, (2,239.68 - 29.76) / 2 um (the specification, section 6).
-TILE_UTILIZATION = 58
-TILE_WIDTH       = 1104.96
-
-# Computed by outline.py once the synthesis report exists, and then only
-# once in each make, since the flow expands these variables many times.
-TILE_STAT        = $(wildcard $(REPORTS_DIR)/synth_stat.txt)
-TILE_OUTLINE     = $(or $(TILE_OUTLINE_SET),$(if $(TILE_STAT),$(eval TILE_OUTLINE_SET := $$(shell python3 \
-                     $(TCD_FLOW)/tcd_tile/outline.py $(TILE_STAT) $(SC_LEF) $(TILE_UTILIZATION) $(TILE_WIDTH))))$(TILE_OUTLINE_SET))
-export DIE_AREA  ?= $(wordlist 1,4,$(TILE_OUTLINE))
-export CORE_AREA ?= $(wordlist 5,8,$(TILE_OUTLINE))
+# Outline at the specification's 58% start, as wide as the top's two tile
+# rows allow, (2,239.68 - 29.76) / 2 um, and as tall as whole rows at that
+# start need: the floorplan check reads 57.9% of the core for the cells of
+# the synthesized netlist, scan flops included (tile-20).
+export DIE_AREA  ?= 0 0 1104.96 438.48
+export CORE_AREA ?= 2.88 3.78 1102.08 434.70
 
 export MAKE_TRACKS        = $(TCD_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL      = $(TCD_FLOW)/tcd_tile/fastroute.tcl
