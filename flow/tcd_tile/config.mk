@@ -97,7 +97,10 @@ export GLOBAL_PLACEMENT_ARGS  = -timing_driven_net_weight_max 8 -timing_driven_n
 export POST_GLOBAL_PLACE_TCL             = $(TCD_FLOW)/common/stitch.tcl
 export POST_RESIZE_TCL                   = $(TCD_FLOW)/common/connect.tcl
 export POST_DETAIL_PLACE_TCL             = $(TCD_FLOW)/common/place_repair.tcl
-export TCD_REPAIR_BUFFERING              = 0
+# A second round with buffering after the sizing round gains about 0.1 ns
+# on the candidate outputs, whose last select drives the wire to the pin
+# block (tile-18, tile-20).
+export TCD_REPAIR_BUFFERING              = 1
 
 # ============================================================================
 # Clock tree and repair
