@@ -10,7 +10,25 @@ their pairs and form the branch-metric candidates; the top (`tcd_top`) holds
 the eight-state add-compare-select, the final decision, a sign-sign LMS engine
 with four 256 x 32 SRAMs, and a 20 MHz serial control ring.
 
-**Status: not signed off.** The tile, rebuilt from this repository
+**Redesign for release 1.1, placed, not routed.** This commit holds a
+redesign of the ACS loop, the floorplan and the tile's long cycles, with
+the RTL freeze of 9757f1e reopened for it (runs/rtl-changes.rst). The four
+tiles stand in two rows, north and south of the strip, with every pin block
+at the die's middle, so that every register of the ACS cycle sits at one
+hub with a clock branch of its own (specification, sections 6 and 7). The
+loop compares path metrics by a prefix comparator and arrives at 4.53 ns at
+synthesis against 5.61 ns (runs/acs-loop-3.rst); the tile forms its partial
+tails ahead of the decisions and its sample terms less the tap-1 products
+(runs/tile-18.rst), and at its 58% start, 1,104.96 x 438.48 um, it routes
+globally on Metal1 to Metal4 with no overflow (runs/tile-20.rst). Both
+levels are judged at placement under a model of the tree and the routed
+wires (runs/model-1.rst, runs/top-21.rst). Neither level of the redesign
+has been routed or run through `signoff`: the gates before routing are not
+all met, and every open item is in signoff/pending. The figures below, and
+the hand-off views, are those of the frozen design (release 1.0 and its
+repair round eco-6), which `make` no longer builds.
+
+**Status of the frozen design: not signed off.** The tile, rebuilt from this repository
 (tile-15, 537.60 x 861.84 um, signals on Metal2 to Metal4), passes every
 check of `signoff` but setup and its outline goal: setup misses by 0.70 ns
 inside and 0.50 ns at its output budget, and at the specification's 58%
@@ -63,7 +81,8 @@ eco-3); the release's figures are those of eco-3.
 ## Targets and results
 
 The following table gives each target of the specification against the
-latest measured figure, with the run that made it. The release run
+latest measured figure of the frozen design, with the run that made it;
+the redesign's placement figures are in runs/top-21.rst and runs/tile-20.rst. The release run
 (release-1.0, commit 479ca2a: `make signoff` from a clean checkout and an
 empty build folder, then `make release`) gave the same figures as the runs
 named below for the tile (signoff-4) and, for the top, as signoff-6, the
