@@ -103,6 +103,12 @@ eco-5      tcd_top   same, reach 40 um (sign-off;      -2.256    -806.8    +0.01
 eco-6      tcd_top   ECO round with the tile's inputs  -1.82     -563.1    +0.045    ..                     0                 ..                       antenna-1.rst
                      given a gate area (flow)
 signoff-7  tcd_top   whole sign-off run on eco-6       -2.23     -796.9    +0.026    0                      ..                626,382 (85.9%)          signoff-7.rst
+acs-loop3  loop      ACS loop alone, path metrics      -0.261    -8.23     +0.102    ..                     ..                296,573 (67%)            acs-loop-3.rst
+                     compared, placement
+acs-loop3  loop      same, after the tree and its      -0.222    -5.90     +0.275    ..                     ..                334,668 (76%)            acs-loop-3.rst
+                     repair (main: -0.877, -84.00)
+acs-loop3  loop      same with the placement model,    -0.574    -33.67    +0.238    ..                     ..                348,499 (79%)            acs-loop-3.rst
+                     after the tree (main: -1.754)
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
@@ -123,7 +129,8 @@ items. The strict antenna check and the repair rounds that answer it are in
 ``antenna-1.rst``; the current repair round (eco-6, picture
 ``eco-6_final.png``) and its whole sign-off run are in ``signoff-7.rst``.
 The ACS loop alone with its compare in carry-save form is in
-``acs-loop-2.rst``.
+``acs-loop-2.rst``, and the ACS that compares its path metrics directly, with
+the ABC script chosen for it, in ``acs-loop-3.rst``.
 
 2 Function runs
 ===============

@@ -27,4 +27,15 @@ Order  Reason                                                   Change
        ``read_waiting`` outlives the ring reset, so the next    (signoff bench, 16 of 16 items). The change is in the top
        COEF_READ completes at its first enabled cycle with      alone, so the tile is not built again for it.
        the dropped read's value.
+3      The top misses setup by 2.23 ns at sign-off on the ACS   ``tcd_bm4d`` gives the 2D metrics alone. ``tcd_acs`` forms
+       loop (signoff-7). The loop alone spends its logic on     each path metric as the state metric plus its two 2D metrics
+       three carry chains in series, the 2D sum, the 4D sum     in one sum and compares the path metrics pairwise
+       and the three-operand difference of each compare,        (``path_less``), with no 4D sum and no spread. ``tcd_top`` and
+       beside a spread subtraction into every compare           the loop's wrapper connect ``front_metric`` and
+       (acs-loop-2). At synthesis it arrives at 5.607 ns.       ``back_metric`` in place of ``branch_metric``. Every register
+                                                                and its name is unchanged, proved register by register
+                                                                (``flow/acs_loop/equiv.sh``). The loop arrives at 4.531 ns on
+                                                                263,021 against 313,204 um2 without ABC's buffers. Bench 16 of
+                                                                16, coverage and mutants pass (acs-loop-3). The top is to be
+                                                                built again, the tile is not.
 =====  =======================================================  ==============================================================
