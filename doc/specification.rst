@@ -648,17 +648,17 @@ the capturing register's D pin, and its budget, the crossing total, is what
 the period leaves after the terms in the following table, at the slow
 corner.
 
-=====================================================================  =========
-Term                                                                   ns
-=====================================================================  =========
-Period                                                                 7.27
-Setup uncertainty                                                      -0.22
-Setup of the capturing scan flop (``sg13g2_sdfrbpq_1``)               -0.38
-Offset of either register's clock from the mean arrival                -0.30
-5% derate on the clock branches that the two registers do not share    -0.33
-Left for the data path with its own 5% derate                          6.04
-Crossing total, before the data path's derate (6.04 / 1.05)            5.75
-=====================================================================  =========
+======================================================================  =========
+Term                                                                    ns
+======================================================================  =========
+Period                                                                  7.27
+Setup uncertainty                                                       -0.22
+Setup of the capturing scan flop (``sg13g2_sdfrbpq_1``)                 -0.38
+Offset of either register's clock from the mean arrival                 -0.30
+5% derate on the clock branches that the two registers do not share     -0.33
+Left for the data path with its own 5% derate                           6.04
+Crossing total, before the data path's derate (6.04 / 1.05)             5.75
+======================================================================  =========
 
 The unshared branches are the hub's branch below the root, about 3.5 ns at
 the slow corner, and the tile pin's branch with the tile's own tree, about

@@ -119,6 +119,12 @@ tile-19b   tcd_tile  wide outline, 58%, after the      ..        ..        ..   
 tile-19p   tcd_tile  placement, 58%, exchange region   -0.023    -0.02     ..        ..                     ..                58.4% at start           tile-19.rst
 tile-19    tcd_tile  global route, Metal1-4, no        -2.02     -226.3    +0.068    0                      ..                402,361 die (75.7%)      tile-19.rst
                      repair
+acs-loop3  loop      ACS loop alone, path metrics      -0.261    -8.23     +0.102    ..                     ..                296,573 (67%)            acs-loop-3.rst
+                     compared, placement
+acs-loop3  loop      same, after the tree and its      -0.222    -5.90     +0.275    ..                     ..                334,668 (76%)            acs-loop-3.rst
+                     repair (main: -0.877, -84.00)
+acs-loop3  loop      same with the placement model,    -0.574    -33.67    +0.238    ..                     ..                348,499 (79%)            acs-loop-3.rst
+                     after the tree (main: -1.754)
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
@@ -145,6 +151,8 @@ by class of path, and the placement model of the tree and the routed
 wires (``flow/common/place_model.tcl``) are in ``model-1.rst``.
 The proofs beside the top's hold exceptions, with the timing lines behind
 them on eco-6, are in ``exceptions-1.rst``.
+``acs-loop-2.rst``, and the ACS that compares its path metrics directly, with
+the ABC script chosen for it, in ``acs-loop-3.rst``.
 
 2 Function runs
 ===============

@@ -39,4 +39,20 @@ Order  Reason                                                   Change
                                                                 placement with the new budgets the tails reach +0.10 ns, the
                                                                 decisions +0.06 ns and the candidates -0.45 ns, and the cell
                                                                 area grows by 20% (tile-18).
+4      The top misses setup by 2.23 ns at sign-off on the ACS   ``tcd_bm4d`` gives the 2D metrics alone. ``tcd_acs`` forms
+       loop (signoff-7). The loop alone spends its logic on     each path metric as the state metric plus its two 2D metrics
+       three carry chains in series, the 2D sum, the 4D sum     in one sum and compares the path metrics pairwise
+       and the three-operand difference of each compare,        (``path_less``), with no 4D sum and no spread. ``tcd_top`` and
+       beside a spread subtraction into every compare           the loop's wrapper connect ``front_metric`` and
+       (acs-loop-2). At synthesis it arrives at 5.607 ns.       ``back_metric`` in place of ``branch_metric``. Every register
+                                                                and its name is unchanged, proved register by register
+                                                                (``flow/acs_loop/equiv.sh``). The loop arrives at 4.531 ns on
+                                                                263,021 against 313,204 um2 without ABC's buffers. Bench 16 of
+                                                                16, coverage and mutants pass (acs-loop-3). The top is to be
+                                                                built again, the tile is not.
+5      Review of the tile's arithmetic: the far tail's          ``tcd_tail`` sums taps 4 and up in a chain of carry-save rows
+       rows were written for 8 taps, so at 12 taps the          at any length other than 8, the tree being kept at 8. The
+       bias did not cancel and the tail of a reset tile read    chain, forced at 8 taps, passes the tile bench bit-exact (13
+       -2048 in place of 0, while the specification allows 8    of 13), and the tile elaborates at 12 taps with no warning.
+       to 14 taps.
 =====  =======================================================  ==============================================================
