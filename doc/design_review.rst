@@ -121,6 +121,14 @@ D7    low       The tile's candidate outputs see 20 fF, while up to 400 um   The
 D8    low       Section 6.1 and the tile's settings still gave the old       Text corrected; every branch net is kept as built.           section 6; ``flow/tcd_top/enable_tree.tcl``
                 outline, and only each enable branch's last net was held
                 from repair.
+D9    medium    The tail's rows of taps 4 and up were written for 8 taps;    Taps 4 and up in a chain of carry-save rows at any other     tile bench with the chain forced at 8 taps,
+                at 12 taps the bias did not cancel, and a reset tile's       length, the tree kept at 8.                                  bit-exact; elaboration at 12 taps
+                tail read -2048 in place of 0.
+D10   medium    The late select of eight tails per state adds about 4,600    The tile's outline follows its cells at the 58% start, and   tile-18 area; tile-20 global route and
+                cells and 40,000 um2 to a tile, which the frozen outline     the die-area goal is listed as pending.                      floorplan check
+                cannot hold at 58%.
+D11   low       Section 4.4 still described the delayed tap-1 copy, and      Text corrected; RTL change rows 3 to 5 recorded.             the specification, sections 4.4 and 6.1
+                section 6.1 still counted two changes after the freeze.
 ====  ========  ===========================================================  ===========================================================  ===========================================
 
 2 Status of the covering runs

@@ -396,14 +396,11 @@ true value.
 4.4 Coefficient snapshot
 ------------------------
 
-The tail terms of taps 2 to ``TAPS`` are formed one enabled cycle before
-that of tap 1. The tile therefore forms the tap-1 terms of ``YTERM`` from
-the active ``c[1]`` one enabled cycle ahead of the candidates that use them,
-so that they follow the active set one enabled cycle late. A commit in enabled cycle
-``t`` reaches the terms of taps 2 to ``TAPS`` from cycle ``t + 1`` and that
-of tap 1 from cycle ``t + 2``. Every symbol is thus decoded with one
-coefficient set: the old one up to symbol ``t - 1``, the new one from symbol
-``t``.
+``PSUM`` and ``YTERM`` are both formed in enabled cycle ``m + 1`` from the
+active set of that cycle, and the candidates use them in cycle ``m + 2``. A
+commit in enabled cycle ``t`` therefore reaches the terms of every tap from
+cycle ``t + 1`` on. Every symbol is thus decoded with one coefficient set:
+the old one up to symbol ``t - 1``, the new one from symbol ``t``.
 
 5 Size
 ======
@@ -422,6 +419,12 @@ to 29,627 cells before the ring, engine and window were added, against the
 plan's 27,000 for the whole of the top's own logic. The all-pairs compare of
 the ACS and the registered path metrics take most of it.
 
+The redesign of sections 3.2 and 3.6 moves both figures. The tile, whose
+partial tails are now formed for every decision ahead of it, comes to 24,312
+cells and 260,399 um2 without ABC's buffers, against 20,063 cells and
+216,529 um2 (tile-18). The ACS loop, which no longer forms 4D metrics or
+spreads, comes to 263,021 um2 against 313,204 um2 (acs-loop-3).
+
 6 Floorplan
 ===========
 
@@ -438,12 +441,18 @@ a tile then runs between the hub and a pin block. With the first floorplan,
 one row of 537.60 um wide tiles along the north edge, the pin blocks of
 tiles 0 and 3 stood about 1,180 um apart, and the loop's worst path ran
 1,060 um from pair 3's candidate select to tile 0's decision copy
-(signoff-7). With two rows, each pin edge lies 310 um from the die's centre
+(signoff-7). With two rows, each pin edge lies 257 um from the die's centre
 line, and the corner end of each pin block 15 um from the centre in x.
 
 The tile is as wide as the two tiles of a row and their channel allow in
 the core, (2,239.68 - 29.76) / 2 = 1,104.96 um, and as tall as its
-synthesized cells at the 58% starting figure need. The channel between the
+synthesized cells at the 58% starting figure need: 438.48 um, where the
+floorplan check reads 57.9% (tile-20). That is 484,502 um2, over the tile's
+limit of 427,000 um2, which was set from the frozen tile's cells. The strip
+between the rows is then 514 um tall, and the top's own cells start at
+about 60% of its rows beside the SRAMs, which sets the placement density
+of 0.62. The tile routes its signals on Metal1 to Metal4, with Metal1
+opened to the router (tile-19). The channel between the
 tiles of a row is 29.76 um. The clock, reset and scan pins of the south edge
 enter through the channel between tiles 2 and 3, where their 52 pins take
 Metal2 and Metal4 in turn, 0.96 um apart on each layer, within 25 um.
@@ -470,7 +479,7 @@ the sample reaches the tile early in the cycle (section 9). Samples, valid
 and the ring inputs enter on the west edge, decisions and ``ring_out`` leave
 on the east edge, both at the height of the strip's middle.
 
-Tiles route signals on Metal2 to Metal4 and carry their grid on Metal1,
+Tiles route signals on Metal1 to Metal4 and carry their grid on Metal1,
 Metal4 and Metal5, with their supply pins on the Metal5 straps. The top
 routes signals on Metal2 to Metal5 and carries its grid on Metal5 and
 TopMetal1. TopMetal2 is left to the chip.
@@ -478,23 +487,25 @@ TopMetal1. TopMetal2 is left to the chip.
 6.1 RTL freeze and outline
 --------------------------
 
-The RTL is frozen at commit 9757f1e. Coverage and mutants pass on it, and
-both levels meet the placement target on it (tile-12, top-14). The misses
-that remain, the tile's setup at sign-off and the top's routed timing, are
-left to the physical flow, the port budgets and repair. Any later RTL change
-needs a reason from a report, a review or a failing test, recorded in
-``runs/rtl-changes.rst``. Two such changes have been made since. The first,
-for the four-state run, which could not elaborate the far tail's select,
-changes no logic. The second makes a COEF_READ dropped by a ring reset flush
-the engine's waiting read, after a bench run showed the next read returning
-the dropped one's value.
+The RTL was frozen at commit 9757f1e. Coverage and mutants passed on it,
+and both levels met the placement target on it (tile-12, top-14). Any later
+RTL change needs a reason from a report, a review or a failing test,
+recorded in ``runs/rtl-changes.rst``. Two changes followed for failing
+tests, neither of which changes the decisions. The freeze was then reopened
+for the redesign of the ACS loop (section 3.6), the tile's partial tails
+and sample terms (sections 3.2 and 4.4) and the floorplan (section 6), each
+with its reason in that record. A new freeze is declared once both levels
+pass the placement gates of the redesign: the loop alone at synthesis and
+placed, the tile at 58% with no global-route overflow and every cycle met
+under the model of section 9.6, and the whole top placed with the tiles'
+views and with flat timing met across the tile boundary. Not all of them
+are met yet (runs/top-21.rst, runs/tile-20.rst).
 
-The outline is locked with the freeze. The die is 2,259.84 x 1,413.72 um
-(3.195 mm2), within the limit of 3,195,000 um2 and between 1.59:1 and
-1.61:1. The tile's limit is 427,000 um2, the frozen tile's 242,497 um2 of
-synthesized cells with scan flops at the 58% starting figure. The tile is
-537.60 x 861.84 um (0.463 mm2) and misses that limit, since at 58% it did
-not route on its four signal layers (section 6 above).
+The die outline is locked. The die is 2,259.84 x 1,413.72 um (3.195 mm2),
+within the limit of 3,195,000 um2 and between 1.59:1 and 1.61:1. The tile's
+limit of 427,000 um2 is the frozen tile's 242,497 um2 of synthesized cells
+at the 58% starting figure. The redesigned tile is 1,104.96 x 438.48 um
+(0.485 mm2) at that figure and misses the limit (section 6 above).
 
 7 Clocks, enable and power
 ==========================
