@@ -520,6 +520,16 @@ leaves. The
 limits are 0.6 ns of skew over all five partitions and 4.6 ns of insertion
 delay.
 
+The ACS loop's 108 clock gates hang on one buffer at the hub before the
+tree is built (``flow/tcd_top/hub_clock.tcl``), so the tree builder gives
+them a subtree of their own, and every loop path shares the tree down to
+that buffer, where the 5% derates cancel. The tree builder hangs the hub
+buffer on a leaf of the main tree, which put the loop's registers a whole
+subtree after the others and made the balance pad 1,171 branches (top-22).
+After the tree the hub buffer is therefore fed from the root buffer by a
+chain of its own and padded at its input alone up to the other registers
+(``flow/tcd_top/hub_trunk.tcl``): 15 pads, then 468 in the balance (top-23).
+
 As built, the tree is made of ``sg13g2_buf_4`` and ``sg13g2_buf_8``
 (``CTS_BUF_LIST``). Left to choose, the tree builder took ``sg13g2_buf_16``
 for every clock and delay buffer, which filled the strip's top edge below
