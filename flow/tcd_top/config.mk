@@ -91,7 +91,7 @@ export MAX_ROUTING_LAYER  = Metal5
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.65
 
 # Placement and its repair see the tree and the routed wires through a
 # model (runs/model-1.rst): the long nets' extracted resistance and
@@ -105,14 +105,16 @@ export TCD_MODEL_PIN_UNCERTAINTY   = *u_gate/CLK 0.92 u_select.g_pair*.u_candida
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# After global placement the ACS loop's registers are drawn to the middle and
-# placement runs again around them, and the scan chains are stitched by
+# After global placement cells left over a tile are set on the strip's
+# edge, the enable's spine is built and the scan chains are stitched by
 # place. Then supplies of added buffers, and setup repair by sizing once the
-# cells are legal. A scale of 0.5 takes the loop registers' spread of about
-# 1,600 um to about 800 um, around the middle between the inner SRAMs; 0.35
-# crowded the loop's logic more and missed by 0.57 ns (top-14).
+# cells are legal. In the one tile row of top-14 to top-20 the loop's
+# registers were drawn to the middle at a scale of 0.5 and placed again
+# around; with the hub between the four pin blocks the first placement
+# gathers them, and the second placement spread the rest (top-24), so the
+# scale is 1 and no anchors are drawn.
 export POST_GLOBAL_PLACE_TCL             = $(TCD_FLOW)/tcd_top/post_global_place.tcl
-export TCD_LOOP_SCALE                    = 0.5
+export TCD_LOOP_SCALE                    = 1.0
 export TCD_LOOP_THREADS                  = 3
 export POST_RESIZE_TCL                   = $(TCD_FLOW)/common/connect.tcl
 export POST_DETAIL_PLACE_TCL             = $(TCD_FLOW)/common/place_repair.tcl

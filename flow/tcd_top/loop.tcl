@@ -20,45 +20,51 @@ proc loop_register {inst} {
   return [regexp {^sg13g2_(s?dfrbp|slgcp)} [[$inst getMaster] getName]]
 }
 
-# Anchors, made legal among themselves and the rest before they are held
-set anchors {}
-foreach inst [$block getInsts] {
-  if {![loop_register $inst]} continue
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {int($middle_x + $loop_scale * ($x - $middle_x))}] $y
-  lappend anchors $inst
-}
-puts "loop: [llength $anchors] registers and clock gates drawn to x = [expr {$middle_x / 1000.0}] um by $loop_scale"
-if {[llength $anchors] < 1000} { error "loop: only [llength $anchors] loop registers found" }
+# With the hub between the four pin blocks the first placement already
+# gathers the loop there, and the second placement around the anchors spread
+# the top's other logic over the strip and left 81 cells over the tiles
+# (top-24). The anchors are therefore drawn only at a scale below one.
+if {$loop_scale < 1.0} {
+  # Anchors, made legal among themselves and the rest before they are held
+  set anchors {}
+  foreach inst [$block getInsts] {
+    if {![loop_register $inst]} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {int($middle_x + $loop_scale * ($x - $middle_x))}] $y
+    lappend anchors $inst
+  }
+  puts "loop: [llength $anchors] registers and clock gates drawn to x = [expr {$middle_x / 1000.0}] um by $loop_scale"
+  if {[llength $anchors] < 1000} { error "loop: only [llength $anchors] loop registers found" }
 
-detailed_placement
-foreach inst $anchors {
-  $inst setPlacementStatus FIRM
-}
+  detailed_placement
+  foreach inst $anchors {
+    $inst setPlacementStatus FIRM
+  }
 
-# Second global placement around the anchors. After its second timing round,
-# whose buffers raise the wirelength by about 30%, the placer reports a
-# divergence and reverts to its step at an overflow of 0.16 (top-18), which
-# leaves the middle denser than the target. Run on without the revert it
-# stops with GPL-0307, and without keeping the timing round's buffers it
-# converges but places the loop 0.4 ns worse (TNS -224 against -40 ns). In
-# the taller strip of a 793.80 um tile it converged (top-17). It is pinned
-# to three threads, since at another count it could stop with a diverged
-# step (GPL-0305, top-14). It runs without the routability mode, whose
-# inflation of the crowded middle fought the anchors (top-14: -2.2 ns with
-# it, -0.14 ns without on the same first placement).
-set loop_args [list -density [place_density_with_lb_addon] \
-                    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-                    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-                    -timing_driven -force_center_initial_place \
-                    -min_phi_coef $::env(MIN_PLACE_STEP_COEF) \
-                    -max_phi_coef $::env(MAX_PLACE_STEP_COEF)]
-set_thread_count $::env(TCD_LOOP_THREADS)
-log_cmd global_placement {*}$loop_args
-set_thread_count $::env(NUM_CORES)
+  # Second global placement around the anchors. After its second timing round,
+  # whose buffers raise the wirelength by about 30%, the placer reports a
+  # divergence and reverts to its step at an overflow of 0.16 (top-18), which
+  # leaves the middle denser than the target. Run on without the revert it
+  # stops with GPL-0307, and without keeping the timing round's buffers it
+  # converges but places the loop 0.4 ns worse (TNS -224 against -40 ns). In
+  # the taller strip of a 793.80 um tile it converged (top-17). It is pinned
+  # to three threads, since at another count it could stop with a diverged
+  # step (GPL-0305, top-14). It runs without the routability mode, whose
+  # inflation of the crowded middle fought the anchors (top-14: -2.2 ns with
+  # it, -0.14 ns without on the same first placement).
+  set loop_args [list -density [place_density_with_lb_addon] \
+                      -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+                      -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+                      -timing_driven -force_center_initial_place \
+                      -min_phi_coef $::env(MIN_PLACE_STEP_COEF) \
+                      -max_phi_coef $::env(MAX_PLACE_STEP_COEF)]
+  set_thread_count $::env(TCD_LOOP_THREADS)
+  log_cmd global_placement {*}$loop_args
+  set_thread_count $::env(NUM_CORES)
 
-foreach inst $anchors {
-  $inst setPlacementStatus PLACED
+  foreach inst $anchors {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # The second placement can leave a few cells over a tile, farther from the
