@@ -450,8 +450,8 @@ synthesized cells at the 58% starting figure need: 438.48 um, where the
 floorplan check reads 57.9% (tile-20). That is 484,502 um2, over the tile's
 limit of 427,000 um2, which was set from the frozen tile's cells. The strip
 between the rows is then 514 um tall, and the top's own cells start at
-about 60% of its rows beside the SRAMs, which sets the placement density
-of 0.62. The tile routes its signals on Metal1 to Metal4, with Metal1
+about 60% of its rows beside the SRAMs, so the placement density is 0.65,
+below which the placer finds the strip's free area too small. The tile routes its signals on Metal1 to Metal4, with Metal1
 opened to the router (tile-19). The channel between the
 tiles of a row is 29.76 um. The clock, reset and scan pins of the south edge
 enter through the channel between tiles 2 and 3, where their 52 pins take
@@ -467,9 +467,8 @@ west end               SRAMs of pairs 0 and 2, the north one as drawn and
                        the strip's middle row
 east end               SRAMs of pairs 1 and 3, likewise
 middle (hub)           candidate registers, select, subset metrics and ACS,
-                       between the four pin blocks. The loop's registers are
-                       drawn there after the first global placement and held
-                       while it runs again
+                       between the four pin blocks, where placement gathers
+                       them toward the tiles' decision and candidate pins
 west of the hub        feeders, sample delay, LMS engine and window control
 east of the hub        output selection, decision registers, ring segment
 =====================  ======================================================
