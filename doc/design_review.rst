@@ -140,27 +140,30 @@ Runs are recorded in ``runs/``.
 ====  =================================================================================  ========
 ID    Result                                                                             Status
 ====  =================================================================================  ========
-R1    loop placed alone: -0.76 ns after placement (acs-loop.rst); in the top with its    open
-      registers held in the middle -0.38 ns at placement (top-19), -1.67 ns at
-      global route and -2.23 ns at sign-off on the top's repair round: 8.0 ns
-      of loop logic against 6.70 ns (signoff-7.rst); a carry-save compare,
-      placed alone, gains at placement and loses after the tree
-      (acs-loop-2.rst)
+R1    the frozen loop: -2.23 ns at sign-off on the top's repair round, 8.0 ns of loop     open
+      logic against 6.70 ns (signoff-7.rst); a carry-save compare, placed alone,
+      gains at placement and loses after the tree (acs-loop-2.rst). The
+      redesigned loop compares path metrics by a prefix comparator: 4.53 ns at
+      synthesis against 5.61 ns, -0.22 ns after the tree placed alone
+      (acs-loop-3.rst); at the hub of the two-row top it is the one class
+      that misses at placement under the model (top-21.rst)
 R2    top's own logic 41,277 cells at synthesis, 77% of the strip after placement        open
       (top-2.rst); the planned size is corrected in the specification
 R3    the top routes with no overflow and no router violation (top-12, top-20)           passes
-R4    decision to partial tails +0.003 ns at placement (tile-12); coefficients to        open
-      partial tails -0.70 ns at sign-off on the rebuilt tile-15 (signoff-4.rst);
-      an earlier coefficient clock gains 0.12 ns and loses 0.08 ns at the
-      candidate outputs (tile-17.rst)
-R5    enable to the tile's GATE pins +0.80 ns (tile-5-6.rst); sample_valid to the tile   open
-      enable pin -0.01 ns in the top (top-2.rst); flat timing of the routed
-      top's repair round: sample_valid to tile 1's farthest GATE pin -0.458 ns
-      at slow (signoff-7.rst)
-R6    flat timing of the top's repair round with both SPEF: setup -2.228 ns, -0.697      open
-      ns across a tile boundary, hold met (+0.108 ns slow, +0.026 ns fast);
-      clock skew 0.450 ns and insertion 3.892 ns at slow over all five
-      partitions, within the limits (signoff-7.rst)
+R4    coefficients to partial tails -0.70 ns at sign-off on the frozen tile-15           open
+      (signoff-4.rst); the redesigned tile forms its tails ahead of the
+      decisions: +0.01 ns on the tails and +0.02 ns on the decisions at
+      placement under the model at 58%, candidates -0.15 ns, and about 0.6 ns
+      worse at global routing (tile-18.rst, tile-20.rst)
+R5    flat timing of the frozen top's repair round: sample_valid to tile 1's farthest     open
+      GATE pin -0.458 ns at slow (signoff-7.rst); the enable spine of the
+      two-row top reaches the tile pins at 4.21 to 4.22 ns against 4.3 ns at
+      placement, and the enable class meets under the model (top-21.rst); the
+      tile's own enable paths meet at placement (tile-20.rst)
+R6    flat timing of the frozen top's repair round with both SPEF: setup -2.228 ns,      open
+      -0.697 ns across a tile boundary (signoff-7.rst). The crossing total is
+      derived again at 5.75 ns (the specification, section 9.4); the
+      redesigned hierarchy's flat timing at placement is in top-21.rst
 R7    bench run window passes: every word of pair 0 and 16 of each other pair            passes
 R8    bench run freeze passes                                                            passes
 R9    bench runs reset_traffic, reset_minimum and reset_transfer pass                    passes
@@ -179,4 +182,17 @@ S5    bench run window passes, words 0 to 9 of every pair compared              
 C1    bench passes at latency 19; tile placement -0.71 ns after its repair (tile-9)       passes
 C2    bench passes bit-exact; tile placement -0.10 ns (tile-15); tile setup -0.70 ns     open
       at sign-off, output -0.50 ns (signoff-4.rst)
+D1    tile at 58% (1,104.96 x 438.48 um): 10 global-route overflows; at 56%, none        open
+      (tile-20.rst)
+D2    decisions to candidates through the tile +0.02 ns at placement under the model     passes
+      (tile-20.rst)
+D3    tile enable pins at 4.21 to 4.22 ns against 4.3 ns (top-21.rst)                    passes
+D4    a VDD and a VSS TopMetal1 strap over the channel's rows (top-21.rst)               passes
+D5    section 9.4 restated                                                               passes
+D6    section 9.4 and 7 restated; enable class met under the model (top-21.rst)          passes
+D7    candidates' return +0.44 to +0.65 ns under the model (top-21.rst)                  passes
+D8    text and script corrected                                                          passes
+D9    chain forced at 8 taps passes the tile bench bit-exact; 12 taps elaborate          passes
+D10   tile die 484,502 um2 against 427,000; listed as pending                            open
+D11   sections 4.4 and 6.1 corrected                                                     passes
 ====  =================================================================================  ========
