@@ -467,8 +467,9 @@ west end               SRAMs of pairs 0 and 2, the north one as drawn and
                        the strip's middle row
 east end               SRAMs of pairs 1 and 3, likewise
 middle (hub)           candidate registers, select, subset metrics and ACS,
-                       between the four pin blocks, where placement gathers
-                       them toward the tiles' decision and candidate pins
+                       between the four pin blocks. The loop's registers are
+                       drawn there after the first global placement and held
+                       while it runs again
 west of the hub        feeders, sample delay, LMS engine and window control
 east of the hub        output selection, decision registers, ring segment
 =====================  ======================================================

@@ -105,16 +105,15 @@ export TCD_MODEL_PIN_UNCERTAINTY   = *u_gate/CLK 0.92 u_select.g_pair*.u_candida
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# After global placement cells left over a tile are set on the strip's
-# edge, the enable's spine is built and the scan chains are stitched by
-# place. Then supplies of added buffers, and setup repair by sizing once the
-# cells are legal. In the one tile row of top-14 to top-20 the loop's
-# registers were drawn to the middle at a scale of 0.5 and placed again
-# around; with the hub between the four pin blocks the first placement
-# gathers them, and the second placement spread the rest (top-24), so the
-# scale is 1 and no anchors are drawn.
+# After global placement the ACS loop's registers are drawn toward the hub
+# and placement runs again around them, cells left over a tile are set on
+# the strip's edge, the enable's spine is built and the scan chains are
+# stitched by place. Then supplies of added buffers, and setup repair by
+# sizing once the cells are legal. Without the drawing the loop's registers
+# spread over 1,230 um of the strip and the loop placed 0.8 ns worse (top-25);
+# at 0.5 they held 560 um (top-23).
 export POST_GLOBAL_PLACE_TCL             = $(TCD_FLOW)/tcd_top/post_global_place.tcl
-export TCD_LOOP_SCALE                    = 1.0
+export TCD_LOOP_SCALE                    = 0.6
 export TCD_LOOP_THREADS                  = 3
 export POST_RESIZE_TCL                   = $(TCD_FLOW)/common/connect.tcl
 export POST_DETAIL_PLACE_TCL             = $(TCD_FLOW)/common/place_repair.tcl

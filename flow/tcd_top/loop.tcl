@@ -20,10 +20,7 @@ proc loop_register {inst} {
   return [regexp {^sg13g2_(s?dfrbp|slgcp)} [[$inst getMaster] getName]]
 }
 
-# With the hub between the four pin blocks the first placement already
-# gathers the loop there, and the second placement around the anchors spread
-# the top's other logic over the strip and left 81 cells over the tiles
-# (top-24). The anchors are therefore drawn only at a scale below one.
+# The anchors are drawn only at a scale below one.
 if {$loop_scale < 1.0} {
   # Anchors, made legal among themselves and the rest before they are held
   set anchors {}
