@@ -66,6 +66,8 @@ top-22, model in the placement steps, raw   -0.142    +0.682    +0.980    +0.955
 top-22, model                               -0.789    +0.016    +0.438    +0.085
 top-23, 438.48 um tile of tile-18, raw      -0.026    +0.758    +1.172    +1.129
 top-23, model                               -0.795    +0.033    +0.647    +0.116
+top-25, redesigned loop, no anchors, raw    -0.801    +0.877    +1.246    +1.229
+top-25, model                               -1.616    +0.137    +0.720    +0.126
 ==========================================  ========  ========  ========  ========
 
 Two rows alone (top-21) gained 0.21 to 0.38 ns on the loop and the
@@ -108,4 +110,29 @@ from ``u_reset_sync.stage2`` through its mux and eleven levels of
 pins, launched 3.66 ns late behind the tree builder's delay chain for its
 eleven free registers. The reset needs a distribution of its own, as the
 enable has; none was built here.
+
+The redesigned loop (top-24, top-25)
+------------------------------------
+
+Top-24 placed the loop of acs-loop-3 with the anchors drawn at 0.5, as in
+top-23. The second placement around them reverted to an early snapshot,
+left 81 cells over the tiles and spread the LMS engine over the strip; its
+resizing step read -13.35 ns (a 16.2 ns path inside the engine), and the
+legalizer then stopped on three flops 400 um inside the north tile row
+(DPL-0036). ``flow/tcd_top/loop.tcl`` now sets any cell left over a tile on
+the strip's nearer edge, and the legalizer's reach is 600 x 400 um.
+
+Top-25 placed the same loop without anchors. The loop's registers then
+spread over 1,230 um of the strip in x (5% to 95% of them), against 563 um
+in top-23, and the loop placed at -0.80 ns raw and -1.62 ns under the model,
+0.8 ns worse than the frozen loop anchored in top-23. The anchors are drawn
+again, at 0.6 (top-26).
+
+Flat timing of top-25's placed hierarchy with the tile of tile-20 (``make
+flat-timing HIER_STAGE=3_place``, pin loads only, no wires, ideal clocks)
+meets setup across the tile boundary at both corners and misses hold, which
+is repaired only after the tree::
+
+    flat_timing slow setup_wns=-0.356 ... hold_wns=-0.789 ... across_setup=0.173 across_hold=-0.401 ... result=missed parasitics=none (placement estimate, no SPEF)
+    flat_timing fast setup_wns=2.412 ... hold_wns=-0.353 ... across_setup=2.617 across_hold=-0.210 ... result=missed parasitics=none (placement estimate, no SPEF)
 
