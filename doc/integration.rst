@@ -22,6 +22,18 @@ routed databases of each level, and every figure that these notes leave open
 is to be measured on the signed-off database. Section 10 says what has been
 run.
 
+These notes describe the views of release 1.0, the frozen design with its
+four tiles in one row. The design in this repository has since been
+redesigned for release 1.1: the tiles stand in two rows around a hub, each
+tile is 1,104.96 x 438.48 um with its decisions, clock, reset and enable at
+the corner of its pin block, and the top's clock, reset and scan pins enter
+through the channel between tiles 2 and 3, on Metal2 and Metal4 in turn (the
+specification, sections 6, 7 and 9.4). The redesign is placed, not routed,
+so no views of it exist yet, and the outline, pin sides and supplies of the
+top are unchanged. A chip tester must change the resets only with the
+clocks stopped or at a falling clock edge in shift mode, since the removal
+checks of the shift constraints rest on it (exceptions-1).
+
 2 Outline and pins
 ==================
 
