@@ -125,10 +125,24 @@ acs-loop3  loop      same, after the tree and its      -0.222    -5.90     +0.27
                      repair (main: -0.877, -84.00)
 acs-loop3  loop      same with the placement model,    -0.574    -33.67    +0.238    ..                     ..                348,499 (79%)            acs-loop-3.rst
                      after the tree (main: -1.754)
+tile-20b   tcd_tile  redesigned tile, 1104.96 x        -0.23     ..        ..        0                      ..                56.0% at start           tile-20.rst
+                     453.60, global route (model)
+tile-20    tcd_tile  same at 438.48, 58.0% at start,   -0.53     ..        ..        10, GRT-0116           ..                58.0% at start           tile-20.rst
+                     global route (model)
+top-21     tcd_top   two tile rows, placement, model   -1.35     ..        ..        ..                     ..                ..                       top-21.rst
+top-22     tcd_top   model in placement, enable        -0.79     ..        ..        ..                     ..                ..                       top-21.rst
+                     spine, hub clock (model)
+top-23     tcd_top   tile-18 views, after the tree,    -0.97     -232.0    ..        ..                     ..                ..                       top-21.rst
+                     hub trunk
+top-25     tcd_top   redesigned loop, no anchors       -1.62     ..        ..        ..                     ..                ..                       top-21.rst
+                     (model)
+top-26     tcd_top   redesigned loop, anchors at 0.6   -1.46     -47.63    ..        ..                     ..                ..                       top-21.rst
+                     (model; flow's own -0.46)
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
-``top-4_place.png`` (fenced) and ``top-5_place.png``. ``tile-19_place.png``
+``top-4_place.png`` (fenced) and ``top-5_place.png``. ``top-26_place.png`` shows the two-row top with the redesigned loop placed
+(top-21.rst). ``tile-19_place.png``
 shows the tile at its 58% start by register bank (``make tile-place-picture``). Routed pictures:
 ``tile-10_final.png``, ``tile-15_final.png`` (the rebuilt tile of signoff-4, its pin block at the east end of the south edge), ``top-12_final.png`` and ``top-20_final.png`` (the first clean route of the current top; ``make pictures``). The
 sign-off runs are in ``signoff-1.rst``, and the flat timing and clock skew

@@ -6,8 +6,8 @@
 Top-21 to top-24: two tile rows around a hub, placed under the model
 ====================================================================
 
-Stage: the top through placement, and for top-22 through the tree, on four
-threads, with tile views written from the tile's placed database
+Stage: the top through placement, and for top-22 and top-23 through the
+tree, on four threads, with tile views written from the tile's placed database
 (``TILE_VIEW_STAGE=3_place``). These are placement estimates, not sign-off
 figures.
 
@@ -41,7 +41,8 @@ Changes
   before the tree.
 - ``flow/common/place_model.tcl`` in the placement steps (model-1), and a
   placement density of 0.60, then 0.62 once the taller tile narrowed the
-  strip.
+  strip, and 0.65 from top-25, below which the placer finds the strip's
+  free area too small (GPL-0302).
 - The tile's views from a provisional 1,104.96 um wide outline, the width
   that two tiles and their channel take in the core (top-21 and top-22:
   385.56 um tall with the frozen RTL; top-23 and top-24: 438.48 um tall,
@@ -68,6 +69,10 @@ top-23, 438.48 um tile of tile-18, raw      -0.026    +0.758    +1.172    +1.129
 top-23, model                               -0.795    +0.033    +0.647    +0.116
 top-25, redesigned loop, no anchors, raw    -0.801    +0.877    +1.246    +1.229
 top-25, model                               -1.616    +0.137    +0.720    +0.126
+top-26, redesigned loop, anchors at 0.6     -0.622    +0.995    +1.369    +1.113
+top-26, model                               -1.458    +0.264    +0.845    +0.042
+top-26, rebuffer chains taken out, raw      -0.222    +0.995    +1.369    +1.113
+top-26, same, model                         -1.069    +0.264    +0.845    +0.042
 ==========================================  ========  ========  ========  ========
 
 Two rows alone (top-21) gained 0.21 to 0.38 ns on the loop and the
@@ -136,3 +141,28 @@ is repaired only after the tree::
     flat_timing slow setup_wns=-0.356 ... hold_wns=-0.789 ... across_setup=0.173 across_hold=-0.401 ... result=missed parasitics=none (placement estimate, no SPEF)
     flat_timing fast setup_wns=2.412 ... hold_wns=-0.353 ... across_setup=2.617 across_hold=-0.210 ... result=missed parasitics=none (placement estimate, no SPEF)
 
+Top-26 placed the redesigned loop with its anchors at 0.6 and the tile
+views of tile-20's 58% outline. Its loop registers span 743 um of the strip
+in x. The worst loop path carries a chain of more than ten ``rebuffer``
+``sg13g2_buf_1`` cells from the repair's buffering round after the sizing
+round (``TCD_REPAIR_BUFFERING``), a known fault of that repair. Taking the
+355 ``rebuffer`` cells out in a timing session (``remove_buffers``, no new
+legalization) gives the loop back 0.40 ns: -0.22 ns raw and -1.07 ns under
+the model. Picture: ``top-26_place.png`` (loop registers red, other
+registers green, logic blue, buffers orange).
+
+What is open
+------------
+
+The gate before routing is not met. Under the model of the specification,
+section 9.6, the decisions, the candidates' return and the enable meet in
+the two-row top, and the placed hierarchy's flat timing meets setup across
+the tile boundary; the ACS loop misses by about 1.07 ns (top-26 with the
+rebuffer chains out), and by 0.22 ns in the flow's own placement estimate.
+Not run: the flow with the rebuffer chains removed after the buffering
+round, the tree and its repair of the redesigned top, a reset distribution
+of its own (the core reset misses recovery by 1.8 ns after the tree in
+top-22 and top-23), global or detailed routing of the redesigned top, and
+any sign-off run. The model's loop figure of 0.22 ns assumes the hub's
+branch, which top-23 built; its gap to sign-off is not yet measured on the
+redesign.
