@@ -208,9 +208,15 @@ recorded run that feeds it a bad input and must fail.
   unshared tree. Balancing the gated branches left the loop's worst path
   nearly unchanged. Taking the compare's sign from a carry-save row cut
   0.38 ns of logic and met at placement with the loop alone, but lost more
-  than the original once the tree's repair was legalized, so the loop's
-  spread and crowding, not the compare's form, limit it
-  (runs/acs-loop-2.rst).
+  than the original once the tree's repair was legalized
+  (runs/acs-loop-2.rst). The redesigned loop compares path metrics and
+  arrives 1.08 ns earlier at synthesis (runs/acs-loop-3.rst); in the
+  two-row top it still misses at placement under the model, by about
+  1.07 ns once the repair's rebuffer chains are taken out (runs/top-21.rst).
+- The redesigned tile at its 58% start leaves 10 global-route overflows on
+  Metal1 to Metal4, and routes with none at 56% (runs/tile-20.rst).
+- The redesigned top's core reset misses recovery by 1.8 ns after the tree,
+  through eleven levels of small placement buffers (runs/top-21.rst).
 - The flat timing of the routed hierarchy misses by 0.697 ns across the
   tile boundary, from a tile decision copy into tile 3's partial tail, and
   by 0.458 ns from `sample_valid` to tile 1's farthest clock gate
