@@ -89,8 +89,11 @@ C2    high      The candidate cycle still missed by 0.71 ns at placement,    The
 
 The following table gives the review of the redesign for release 1.1: the
 floorplan in two tile rows around a hub, the crossing budgets derived again,
-the enable spine, the tile's arithmetic and the ACS loop. The review worked
-from the requirements, the specification and each change alone.
+the enable spine (D1 to D8), the tile's arithmetic (D9 to D11) and the ACS
+loop (D12 to D14). Each part was reviewed from the requirements, the
+specification and that change alone. The loop's review found no fault in
+function: its comparator was checked against the modulo order for all 2^20
+pairs of path metrics and proved equal to it.
 
 ====  ========  ===========================================================  ===========================================================  ===========================================
 ID    Severity  Failing case                                                 Fix                                                          Covered by
@@ -129,6 +132,15 @@ D10   medium    The late select of eight tails per state adds about 4,600    The
                 cannot hold at 58%.
 D11   low       Section 4.4 still described the delayed tap-1 copy, and      Text corrected; RTL change rows 3 to 5 recorded.             the specification, sections 4.4 and 6.1
                 section 6.1 still counted two changes after the freeze.
+D12   medium    Section 3.6 set the loop's target at 4.5 ns and reported     Section 3.6 restated term by term from the 3.32 ns lost on   section 3.6; the loop at placement in the
+                the loop at 4.53 ns without saying whether it is met, and    top-20: 4.69 ns is left for the loop at synthesis, which     two-row top under the model (top-21)
+                its loss terms did not add up.                               the loop meets by 0.16 ns.
+D13   low       Section 3.6 took 0.35 ns of scan-flop setup where section    0.38 ns in both.                                             section 3.6
+                9.4 takes 0.38 ns; the Liberty gives 0.369 to 0.376 ns at
+                ordinary slews.
+D14   low       Section 3.1 listed the loop's registers as ``DEC`` and       The path metric and choice registers are listed beside the   section 3.1
+                ``SM``, while the hub holds 64 path metrics and one-hot      architectural values.
+                choices.
 ====  ========  ===========================================================  ===========================================================  ===========================================
 
 2 Status of the covering runs
@@ -195,4 +207,8 @@ D8    text and script corrected                                                 
 D9    chain forced at 8 taps passes the tile bench bit-exact; 12 taps elaborate          passes
 D10   tile die 484,502 um2 against 427,000; listed as pending                            open
 D11   sections 4.4 and 6.1 corrected                                                     passes
+D12   section 3.6 restated; the loop still misses at placement under the model          open
+      in the two-row top (top-21.rst)
+D13   section 3.6 corrected                                                              passes
+D14   section 3.1 corrected                                                              passes
 ====  =================================================================================  ========

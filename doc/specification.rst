@@ -184,6 +184,11 @@ BEST        top    best state after step t-5                             3
 DOUT        top    final decision of symbol t-19, per pair               3 x 4
 ==========  =====  ====================================================  ==========================
 
+``DEC`` and ``SM`` are the architectural values. The hub holds them as the
+64 path metrics of step ``t-4`` (10 bits each) and a one-hot choice of each
+state (8 x 8, with one copy per pair and one per tile in the decisions' own
+code), and ``SM`` is the path metric that the choice selects.
+
 3.2 One enabled cycle
 ---------------------
 
@@ -284,18 +289,29 @@ The ACS cycle is a loop of one enabled cycle: the hub's decision registers
 select each origin's candidate metrics (step 6), and the compare of those
 metrics gives the next decisions. It cannot be pipelined without changing
 the decisions' timing at the ports, so its logic must fit one cycle. At the
-slow corner the cycle leaves 7.27 - 0.22 - 0.35 = 6.70 ns of data path, with
-the setup of the scan flop that ends it.
+slow corner the cycle leaves 7.27 - 0.22 - 0.38 = 6.67 ns of data path,
+with the setup of the scan flop that ends it (section 9.4).
 
-From synthesis to sign-off the loop's worst path lost 3.4 ns on top-20: 1.1
-ns of wire buffers across 1,060 um of the strip, 0.46 ns of derated clock
-difference on a tree shared only at the root, 0.4 to 0.6 ns where the tree's
-repair was legalized in a crowded select, and the rest in the slow corner's
-capacitance and load (model-1). The hub of section 6 takes the wire out,
-and its clock branch (section 7) brings the clock's part to about 0.22 ns.
-That leaves about 2.2 ns of loss, so the loop must arrive at about 6.70 -
-2.2 = 4.5 ns at synthesis, with an ideal clock and no wires, where the loop
-of the freeze arrived at 5.6 ns.
+The following table gives the loop's budget from the loss that the loop of
+the freeze showed between synthesis and sign-off on top-20, term by term
+(acs-loop-2, model-1).
+
+=======================================================  ===========  ===========
+Term                                                     Frozen (ns)  Hub (ns)
+=======================================================  ===========  ===========
+Data path left by the cycle                              6.67         6.67
+Wire buffers across the strip (1,060 um)                 -1.10        0
+Derated clock difference (root shared only, or the hub   -0.46        -0.22
+branch of section 7)
+Legalization of the tree's repair, load and the slow     -1.76        -1.76
+corner's capacitance (the rest of the 3.32 ns lost)
+Left for the loop at synthesis                           3.35         4.69
+=======================================================  ===========  ===========
+
+The loop of the freeze arrived at 5.61 ns at synthesis and missed by 2.23
+ns at sign-off. The redesigned loop must arrive by about 4.69 ns at
+synthesis. The rest term, 1.76 ns, assumes the crowding of top-20, which
+the loop's held density is meant to cut.
 
 The loop of the freeze ran three carry chains in series on the branch side
 (the 2D sum, the 4D sum, then the three-operand difference against the
@@ -306,9 +322,11 @@ state metric of its origin plus its two 2D metrics in one three-operand sum
 All 28 pairs of each state's eight path metrics are then compared in the
 modulo order of section 2.6 by a comparator that forms only the carry into
 the top bit, by a parallel prefix, and the top bits' sum. The loop arrives
-at 4.53 ns at synthesis against 5.61 ns, on 16% less area, and is proved
-equal register by register to the loop of the freeze (acs-loop-3). The path
-metric registers take the same sums as before.
+at 4.53 ns at synthesis against 5.61 ns, on 16% less area, 0.16 ns inside
+the budget above, and is proved equal register by register to the loop of
+the freeze (acs-loop-3). The path metric registers take the same sums as
+before. In the two-row top the loop still misses at placement under the
+model of section 9.6 (top-21), so the margin is not yet shown.
 
 4 Coefficients and adaptation
 =============================
