@@ -207,7 +207,7 @@ D8    text and script corrected                                                 
 D9    chain forced at 8 taps passes the tile bench bit-exact; 12 taps elaborate          passes
 D10   tile die 484,502 um2 against 427,000; listed as pending                            open
 D11   sections 4.4 and 6.1 corrected                                                     passes
-D12   section 3.6 restated; the loop still misses at placement under the model          open
+D12   section 3.6 restated; the loop still misses at placement under the model           open
       in the two-row top (top-21.rst)
 D13   section 3.6 corrected                                                              passes
 D14   section 3.1 corrected                                                              passes
