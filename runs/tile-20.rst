@@ -40,14 +40,14 @@ the placement estimate.
 Figure                       b1          b2          c           d
 ===========================  ==========  ==========  ==========  ==========
 Height (um), rows            453.60      453.60      438.48      442.26
-Start (floorplan check)      56.0%       56.0%       58.0%       ..
+Start (floorplan check)      56.0%       56.0%       58.0%       57.4%
 Repair buffering             no          yes         yes         yes
-Overflow, Metal1 to Metal4   0/0/0/0     0/0/0/0     1/0/8/1     ..
-Coefficients to tails        +0.017      +0.017      +0.012      ..
-Candidate outputs            -0.322      -0.231      -0.153      ..
-Decisions in                 -0.119      -0.020      +0.023      ..
-Coefficient read-back        -0.537      -0.479      -0.530      ..
-Enable to the farthest gate  +0.602      +0.603      +0.757      ..
+Overflow, Metal1 to Metal4   0/0/0/0     0/0/0/0     1/0/8/1     see text
+Coefficients to tails        +0.017      +0.017      +0.012      not read
+Candidate outputs            -0.322      -0.231      -0.153      not read
+Decisions in                 -0.119      -0.020      +0.023      not read
+Coefficient read-back        -0.537      -0.479      -0.530      not read
+Enable to the farthest gate  +0.602      +0.603      +0.757      not read
 ===========================  ==========  ==========  ==========  ==========
 
 At 56% the wide tile routes globally with no overflow. At its 58% start it
@@ -56,6 +56,12 @@ of them on Metal3::
 
     Metal3          147583        108433           73.47%             1 /  0 /  8
     [ERROR GRT-0116] Global routing finished with congestion.
+
+One row taller than c, at 57.4% (d), the same flow ended with 6,850
+overflowing edges (105, 1,735, 2,108 and 2,902 on Metal1 to Metal4) and
+GRT-0116 after its extra iterations, so near 58% the wide tile's route
+turns on its placement, not on a row of height. The class figures of d
+were not read.
 
 At global routing, with the router's parasitics and the built tree, b2
 reads -0.59 ns on the tails, -0.76 ns on the candidates, -0.55 ns on the
