@@ -63,11 +63,12 @@ set_output_delay {*}$at_clk -min 0.0                                          [g
 
 # Coefficient port from the LMS engine. The read passes through the tile from
 # the address pins, so one cycle from the top's registers back to them is
-# shared: 2.0 ns out, 2.2 ns in the tile, 2.0 ns back.
+# shared: 2.5 ns out, 2.75 ns in the tile, 0.95 ns back (specification,
+# section 9.4).
 set coef_inputs [get_ports {coef_addr[*] coef_wdata[*] coef_write coef_commit}]
-set_input_delay  {*}$at_clk -max 2.0 $coef_inputs
+set_input_delay  {*}$at_clk -max 2.5 $coef_inputs
 set_input_delay  {*}$at_clk -min 0.0 $coef_inputs
-set_output_delay {*}$at_clk -max [expr {$period - $setup_uncertainty - 4.2}] [get_ports {coef_rdata[*]}]
+set_output_delay {*}$at_clk -max [expr {$period - $setup_uncertainty - 5.25}] [get_ports {coef_rdata[*]}]
 set_output_delay {*}$at_clk -min 0.0                                          [get_ports {coef_rdata[*]}]
 
 # Synchronized core reset from the top, released on clk

@@ -770,15 +770,33 @@ the cycle unassigned.
 The coefficient port carries the LMS engine's writes into the shadow
 registers, and its read passes through the tile from the address pins to
 ``coef_rdata`` with no register. One crossing of 6.2 ns therefore runs from
-the engine's registers through the tile and back, and it is shared as 2.0 ns
-to the tile's pins, 2.2 ns inside and 2.0 ns back. The write, address and
-commit pins also reach the clock gates of the coefficient banks, where 2.0 ns
+the engine's registers through the tile and back. It is shared as 2.5 ns to
+the tile's pins, 2.75 ns inside and 0.95 ns back. The placed top of section
+6 uses 2.50 ns to the pins and 0.97 ns back under the placement model
+(top-27), and the tile's read, from the address pins through the 16-way
+select to the pins, takes 2.43 ns at placement plus the tile's 0.30 ns of
+model. The earlier split of 2.0, 2.2 and 2.0 ns left the tile 0.53 ns short
+and the top's return 1.0 ns unused (tile-20). The write, address and commit
+pins also reach the clock gates of the coefficient banks, where 2.5 ns
 leaves more room than the ``enable`` budget does.
 
 The tile's ``rst_n`` is the core reset after the top's synchronizer, released
 on ``clk``. Its recovery and removal are timed as those of any input. The top
 reaches the four tiles within 3.0 ns, which leaves the tile 3.2 ns for its
 own reset tree.
+
+Each synchronized reset of the top leaves its second stage through the test
+bypass mux to a buffer tree of its own, built after global placement
+(``flow/tcd_top/reset_tree.tcl``): the loads are split in halves along the
+longer side of their box until a group holds at most eight, the fanout limit
+of the cells' Liberty, each group gets a buffer at its centre
+(``sg13g2_buf_4`` for the registers, ``sg13g2_buf_8`` above), and a
+``sg13g2_buf_16`` beside the mux drives the last group. The core reset's
+3,231 loads take three levels and the root, 463 buffers, and reach the
+farthest register 2.72 ns after the clock under the placement model
+(top-27). The placement's own repair had built eleven levels of
+``sg13g2_buf_1`` there, 6.2 ns of data path, which missed recovery by
+1.8 ns after the tree (top-23).
 
 The minimum delays are zero. A tile input may then change as early as the
 mean clock arrival, which covers a top register clocked up to 0.3 ns later

@@ -40,7 +40,7 @@ input_ns = [0.0, 4.3]
 
 [[timing.port]]
 name     = ["coef_addr*", "coef_wdata*", "coef_write", "coef_commit"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name     = ["rst_n"]
@@ -55,7 +55,7 @@ output_ns = [0.0, 5.05]        # at the pin 2.0 ns after the clock
 [[timing.port]]
 name      = ["coef_rdata*"]
 modes     = ["func"]
-output_ns = [0.0, 2.85]        # at the pin 4.2 ns after the clock
+output_ns = [0.0, 1.80]        # at the pin 5.25 ns after the clock
 
 [[timing.port]]
 name      = ["cand_metric_a*", "cand_metric_b*"]
@@ -70,7 +70,7 @@ output_ns = [0.0, 37.78]
 [[timing.port]]
 name      = ["coef_rdata*"]
 modes     = ["shift"]
-output_ns = [0.0, 35.58]
+output_ns = [0.0, 34.53]
 
 # Scan ports at 40% of the period
 [[timing.port]]

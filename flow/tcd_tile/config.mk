@@ -101,6 +101,10 @@ export POST_DETAIL_PLACE_TCL             = $(TCD_FLOW)/common/place_repair.tcl
 # on the candidate outputs, whose last select drives the wire to the pin
 # block (tile-18, tile-20).
 export TCD_REPAIR_BUFFERING              = 1
+# That round's rebuffer chains are taken out again (place_repair.tcl): in
+# tile-20's outline c the worst candidate output ran through fourteen
+# sg13g2_buf_1 rebuffer cells in series, 1.46 ns.
+export TCD_REPAIR_STRIP_REBUFFERS        = 1
 
 # ============================================================================
 # Clock tree and repair

@@ -13,9 +13,12 @@ if {[info exists ::env(TCD_GRT_ADJUST)]} {
   # keeps room for pin access, as before. At 0.15 on Metal3 the 58% tile
   # kept 18 to 46 horizontal overflows above the candidate pins. At 0.10 the
   # route cleared them only after it dropped the spacing rule of two clock
-  # nets, at 0.05 in 18 extra iterations (tile-19).
+  # nets, at 0.05 in 18 extra iterations (tile-19). In the wide tile at 58%
+  # the last 10 overflows at 0.05 (tile-20) all lay in the gcell columns of
+  # Metal4 straps near the pin block, whose via stacks take three of Metal3's
+  # eighteen tracks there; Metal3 is therefore given in full (tile-21).
   set_global_routing_layer_adjustment Metal1 0.5
   set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.05
+  set_global_routing_layer_adjustment Metal3 0.0
   set_global_routing_layer_adjustment Metal4 0.15
 }

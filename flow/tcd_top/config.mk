@@ -125,6 +125,20 @@ export POST_DETAIL_PLACE_TCL             = $(TCD_FLOW)/common/place_repair.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {600 400}
 export TCD_REPAIR_BUFFERING              = 1
 
+# The buffering round's rebuffer chains are taken out again and the sizing
+# round repeated (place_repair.tcl): in top-26 they cost the loop 0.4 ns.
+export TCD_REPAIR_STRIP_REBUFFERS        = 1
+
+# Each synchronized reset gets a buffer tree of its own after global
+# placement (reset_tree.tcl), eight loads a buffer as the Liberty's fanout
+# limit allows; repair's own tree for the core reset was eleven levels of
+# sg13g2_buf_1 and missed recovery by 1.8 ns after the tree (top-23).
+export TCD_RESET_STAGES       = reset_core u_reset_sync.stage2$$_DFF_PN0_ reset_ring u_ring.u_ring_reset_sync.stage2$$_DFF_PN0_
+export TCD_RESET_FANOUT       = 8
+export TCD_RESET_LEAF_BUFFER  = sg13g2_buf_4
+export TCD_RESET_TRUNK_BUFFER = sg13g2_buf_8
+export TCD_RESET_ROOT_BUFFER  = sg13g2_buf_16
+
 # The tiles' enable pins hang on a trunk of their own from the port buffer,
 # a buffer every 250 um, and the top's own gates on one buffer beside it.
 export TCD_ENABLE_BUFFER  = sg13g2_buf_8
