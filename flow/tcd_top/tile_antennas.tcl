@@ -11,10 +11,15 @@ set block [ord::get_db_block]
 
 # The hook is sourced inside a procedure, so the procedure finds the block
 # and the diode's master itself.
+# A net held from repair (the enable's branches, the reset trees) takes its
+# diode with the hold lifted for the connection alone.
 proc add_diode {net x y} {
   set name  "tile_antenna_[incr ::tile_antenna_count]"
   set inst  [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  set held  [$net isDoNotTouch]
+  if {$held} { $net setDoNotTouch 0 }
   [$inst findITerm A] connect $net
+  if {$held} { $net setDoNotTouch 1 }
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
