@@ -473,7 +473,12 @@ below which the placer finds the strip's free area too small. The tile routes it
 opened to the router (tile-19). The channel between the
 tiles of a row is 29.76 um. The clock, reset and scan pins of the south edge
 enter through the channel between tiles 2 and 3, where their 52 pins take
-Metal2 and Metal4 in turn, 0.96 um apart on each layer, within 25 um.
+Metal2 and Metal4 in turn, 0.96 um apart on each layer, within 25 um. Once
+placed, and before the tree, only the channel's lowest 120 um keeps cells,
+the pins' buffers and the clock's root, and the rest is kept for the pins'
+wires to the strip. With the whole channel open, hub cells filled it up to
+its mouth, and global routing overflowed there and over the tiles beside it
+(top-27).
 
 The following table gives the regions of the strip.
 

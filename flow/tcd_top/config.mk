@@ -161,7 +161,10 @@ export HOLD_SLACK_MARGIN      = 0.05
 # (top-20).
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(TCD_FLOW)/tcd_top/hub_clock.tcl
+export PRE_CTS_TCL            = $(TCD_FLOW)/tcd_top/pre_cts.tcl
+# Height of the channel between tiles 2 and 3, from the core's south edge,
+# left open to cells before the tree (channel.tcl)
+export TCD_CHANNEL_CELLS      = 120
 export TCD_HUB_CLOCK_BUFFER   = sg13g2_buf_8
 export POST_CTS_TCL           = $(TCD_FLOW)/tcd_top/cts.tcl
 
