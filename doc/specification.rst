@@ -521,8 +521,9 @@ with its reason in that record. A new freeze is declared once both levels
 pass the placement gates of the redesign: the loop alone at synthesis and
 placed, the tile at 58% with no global-route overflow and every cycle met
 under the model of section 9.6, and the whole top placed with the tiles'
-views and with flat timing met across the tile boundary. Not all of them
-are met yet (runs/top-21.rst, runs/tile-20.rst).
+views and with flat timing met across the tile boundary. The tile's are
+met at placement (tile-21); the loop's in the top are not, and flat timing
+was not run on the redesigned hierarchy since top-25 (top-21, top-27).
 
 The die outline is locked. The die is 2,259.84 x 1,413.72 um (3.195 mm2),
 within the limit of 3,195,000 um2 and between 1.59:1 and 1.61:1. The tile's

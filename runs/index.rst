@@ -138,11 +138,23 @@ top-25     tcd_top   redesigned loop, no anchors       -1.62     ..        ..   
                      (model)
 top-26     tcd_top   redesigned loop, anchors at 0.6   -1.46     -47.63    ..        ..                     ..                ..                       top-21.rst
                      (model; flow's own -0.46)
+tile-21    tcd_tile  58% tile, Metal3 in full,         -0.676    ..        ..        0                      687 after 19      58.0% at start           tile-21.rst
+                     rebuffers stripped; global                                                             passes, running
+                     route
+top-27     tcd_top   reset trees, rebuffers stripped   -1.08     -169.66   ..        ..                     ..                ..                       top-27.rst
+                     (model)
+top-27     tcd_top   same, after the tree              -0.53     -29.96    ..        not converged, 12      ..                ..                       top-27.rst
+                                                                                     clock rules relaxed
+top-28     tcd_top   channel blocked in the floor-     -8.18     ..        ..        ..                     ..                ..                       top-27.rst
+                     plan, stopped in repair (model)
+top-29     tcd_top   channel cleared before the tree   -0.46     -37.44    ..        ..                     ..                ..                       top-27.rst
+top-29     tcd_top   same, global route                -0.96     -229.63   ..        0                      ..                ..                       top-27.rst
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
 ``top-4_place.png`` (fenced) and ``top-5_place.png``. ``top-26_place.png`` shows the two-row top with the redesigned loop placed
-(top-21.rst). ``tile-19_place.png``
+(top-21.rst), and ``top-29_cts.png`` the same placement after the tree, with
+the channel between tiles 2 and 3 cleared above its foot (top-27.rst). ``tile-19_place.png``
 shows the tile at its 58% start by register bank (``make tile-place-picture``). Routed pictures:
 ``tile-10_final.png``, ``tile-15_final.png`` (the rebuilt tile of signoff-4, its pin block at the east end of the south edge), ``top-12_final.png`` and ``top-20_final.png`` (the first clean route of the current top; ``make pictures``). The
 sign-off runs are in ``signoff-1.rst``, and the flat timing and clock skew

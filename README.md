@@ -10,23 +10,27 @@ their pairs and form the branch-metric candidates; the top (`tcd_top`) holds
 the eight-state add-compare-select, the final decision, a sign-sign LMS engine
 with four 256 x 32 SRAMs, and a 20 MHz serial control ring.
 
-**Redesign for release 1.1, placed, not routed.** This commit holds a
-redesign of the ACS loop, the floorplan and the tile's long cycles, with
-the RTL freeze of 9757f1e reopened for it (runs/rtl-changes.rst). The four
-tiles stand in two rows, north and south of the strip, with every pin block
-at the die's middle, so that every register of the ACS cycle sits at one
-hub with a clock branch of its own (specification, sections 6 and 7). The
-loop compares path metrics by a prefix comparator and arrives at 4.53 ns at
-synthesis against 5.61 ns (runs/acs-loop-3.rst); the tile forms its partial
-tails ahead of the decisions and its sample terms less the tap-1 products
-(runs/tile-18.rst), and at its 58% start, 1,104.96 x 438.48 um, it routes
-globally on Metal1 to Metal4 with no overflow (runs/tile-20.rst). Both
-levels are judged at placement under a model of the tree and the routed
-wires (runs/model-1.rst, runs/top-21.rst). Neither level of the redesign
-has been routed or run through `signoff`: the gates before routing are not
-all met, and every open item is in signoff/pending. The figures below, and
-the hand-off views, are those of the frozen design (release 1.0 and its
-repair round eco-6), which `make` no longer builds.
+**Redesign for release 1.1, globally routed, not signed off.** This commit
+holds a redesign of the ACS loop, the floorplan and the tile's long cycles,
+with the RTL freeze of 9757f1e reopened for it (runs/rtl-changes.rst). The
+four tiles stand in two rows, north and south of the strip, with every pin
+block at the die's middle, so that every register of the ACS cycle sits at
+one hub with a clock branch of its own (specification, sections 6 and 7).
+The loop compares path metrics by a prefix comparator and arrives at
+4.53 ns at synthesis against 5.61 ns (runs/acs-loop-3.rst); the tile forms
+its partial tails ahead of the decisions and its sample terms less the
+tap-1 products (runs/tile-18.rst). At its 58% start, 1,104.96 x 438.48 um,
+the tile routes globally on Metal1 to Metal4 with no overflow and meets
+every class at placement under its model (runs/tile-21.rst); its detailed
+route had not converged after 18 passes. The top, with a buffer tree for
+each reset and the channel between the south tiles kept for the pins'
+wires, routes globally with no overflow; its loop misses by 0.46 ns after
+the tree and 0.96 ns at global routing, against 1.15 and 1.67 ns for the
+frozen design (runs/top-27.rst). Neither level of the redesign has been
+through `signoff`: the gates before routing are not all met, and every
+open item is in signoff/pending. The figures below, and the hand-off
+views, are those of the frozen design (release 1.0 and its repair round
+eco-6), which `make` no longer builds.
 
 **Status of the frozen design: not signed off.** The tile, rebuilt from this repository
 (tile-15, 537.60 x 861.84 um, signals on Metal2 to Metal4), passes every
@@ -211,12 +215,14 @@ recorded run that feeds it a bad input and must fail.
   than the original once the tree's repair was legalized
   (runs/acs-loop-2.rst). The redesigned loop compares path metrics and
   arrives 1.08 ns earlier at synthesis (runs/acs-loop-3.rst); in the
-  two-row top it still misses at placement under the model, by about
-  1.07 ns once the repair's rebuffer chains are taken out (runs/top-21.rst).
-- The redesigned tile at its 58% start leaves 10 global-route overflows on
-  Metal1 to Metal4, and routes with none at 56% (runs/tile-20.rst).
-- The redesigned top's core reset misses recovery by 1.8 ns after the tree,
-  through eleven levels of small placement buffers (runs/top-21.rst).
+  two-row top it misses by 1.08 ns at placement under the model, 0.46 ns
+  after the tree and 0.96 ns at global routing (runs/top-27.rst).
+- The redesigned tile at its 58% start routes globally with no overflow
+  once Metal3 is given in full, but its detailed route had 687 violations
+  after 19 passes and had not converged (runs/tile-21.rst). At global
+  routing its classes miss by 0.18 to 0.68 ns.
+- The placement model reads the redesigned loop 0.6 ns worse than the tree
+  then gives (runs/top-27.rst).
 - The flat timing of the routed hierarchy misses by 0.697 ns across the
   tile boundary, from a tile decision copy into tile 3's partial tail, and
   by 0.458 ns from `sample_valid` to tile 1's farthest clock gate
@@ -229,8 +235,11 @@ recorded run that feeds it a bad input and must fail.
   the tiles' pin blocks, where the rows are 82 to 88% full after the tree
   (runs/top-20.rst).
 - The flow's own setup repair with buffering strings rebuffer chains that
-  legalization pulls apart. The flow repairs the tile by sizing alone and the
-  top by sizing and then buffering (runs/tile-8.rst, runs/top-9-11.rst).
+  legalization pulls apart. Both levels now repair by sizing, then
+  buffering, then take every rebuffer cell out again and size once more.
+  In the tile that cleared a chain of fourteen on the candidate outputs
+  (runs/tile-21.rst); in the top, taken out before legalization, it gained
+  nothing on the loop (runs/top-27.rst).
 - The sign-off command does not see antennas across an abstract's edge,
   and the tile's abstract carries no antenna values, so the top's flow up
   to its detailed route does not see the gates behind the tile's pins
