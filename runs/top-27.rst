@@ -185,7 +185,10 @@ What is open
   rests on top-20's tree, not on the hub trunk built since.
 - The enable misses by 0.18 ns at global routing, to a clock gate of the
   LMS engine's accumulators.
-- Flat timing of the placed or routed hierarchy was not run on these
-  databases.
+- Flat timing (``make flat-timing HIER_STAGE=4_cts``) on top-29's and
+  tile-21's tree databases times pin loads only, no wires: across the tile
+  boundary +1.594 ns setup and +0.104 ns hold at slow, +0.001 ns hold at
+  fast, and inside the top -0.452 ns hold at slow and -0.197 ns at fast.
+  Flat timing with the routers' or extracted parasitics was not run.
 - No detailed route, extraction, ECO round or sign-off run of the top was
   finished.
