@@ -138,7 +138,7 @@ top-25     tcd_top   redesigned loop, no anchors       -1.62     ..        ..   
                      (model)
 top-26     tcd_top   redesigned loop, anchors at 0.6   -1.46     -47.63    ..        ..                     ..                ..                       top-21.rst
                      (model; flow's own -0.46)
-tile-21    tcd_tile  58% tile, Metal3 in full,         -0.676    ..        ..        0                      687 after 19      58.0% at start           tile-21.rst
+tile-21    tcd_tile  58% tile, Metal3 in full,         -0.676    ..        ..        0                      336 after 22      58.0% at start           tile-21.rst
                      rebuffers stripped; global                                                             passes, running
                      route
 top-27     tcd_top   reset trees, rebuffers stripped   -1.08     -169.66   ..        ..                     ..                ..                       top-27.rst

@@ -87,11 +87,12 @@ Detailed routing
 ----------------
 
 The detailed route started at 06:45 on eight threads from the global route
-above. It had not converged when this record was written, after 18 passes
-and 3 h 15 min. Violations after each pass::
+above. It had not converged when this record was written, after 22 passes
+and 3 h 35 min. Violations after each pass::
 
     24557 17313 15369 6748 4520 3613 2754 2414 2269 2010
-     1347  1046   868  685  576  515  486 1029  687
+     1347  1046   868  685  576  515  486 1029  687  469
+      370   336
 
 After pass 16 the 486 were Metal2 shorts (245) and spacing (180), with 61 on
 Metal3 and Metal4. The frozen tile at 51% on Metal2 to Metal4 (tile-15)
@@ -111,7 +112,7 @@ What is open
   table's -0.528 ns against the old budget). It is not met
   at global routing, where the model's 0.30 ns falls 0.25 to 0.40 ns short
   of what the global router reads.
-- The detailed route of the 58% tile had not converged after 18 passes.
+- The detailed route of the 58% tile had not converged after 22 passes.
   Whether Metal3 given in full only moved the congestion from the global
   route to the detailed route is not settled by this run.
 - The read budget was re-split after the tree was built; the tile's flow

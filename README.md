@@ -22,7 +22,7 @@ its partial tails ahead of the decisions and its sample terms less the
 tap-1 products (runs/tile-18.rst). At its 58% start, 1,104.96 x 438.48 um,
 the tile routes globally on Metal1 to Metal4 with no overflow and meets
 every class at placement under its model (runs/tile-21.rst); its detailed
-route had not converged after 18 passes. The top, with a buffer tree for
+route had not converged after 22 passes. The top, with a buffer tree for
 each reset and the channel between the south tiles kept for the pins'
 wires, routes globally with no overflow; its loop misses by 0.46 ns after
 the tree and 0.96 ns at global routing, against 1.15 and 1.67 ns for the
@@ -218,8 +218,8 @@ recorded run that feeds it a bad input and must fail.
   two-row top it misses by 1.08 ns at placement under the model, 0.46 ns
   after the tree and 0.96 ns at global routing (runs/top-27.rst).
 - The redesigned tile at its 58% start routes globally with no overflow
-  once Metal3 is given in full, but its detailed route had 687 violations
-  after 19 passes and had not converged (runs/tile-21.rst). At global
+  once Metal3 is given in full, but its detailed route had 336 violations
+  after 22 passes and had not converged (runs/tile-21.rst). At global
   routing its classes miss by 0.18 to 0.68 ns.
 - The placement model reads the redesigned loop 0.6 ns worse than the tree
   then gives (runs/top-27.rst).
