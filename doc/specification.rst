@@ -559,7 +559,11 @@ As built, the tree is made of ``sg13g2_buf_4`` and ``sg13g2_buf_8``
 for every clock and delay buffer, which filled the strip's top edge below
 tile 2's pin block to 97% of its rows and left the detailed router with
 faults there that it did not clear in 14 passes; with the smaller buffers
-that patch holds 88% and the top routes clean (top-20). A balance after the
+that patch holds 88% and the top routes clean (top-20). The tile's tree
+uses the same list: left to choose, the tree builder took ``sg13g2_buf_16``
+for all 314 of the tile's clock buffers, two or three beside each clock
+gate's 16 flip-flops, in the bins where the tile's detailed route kept its
+faults (tile-21, tile-22). A balance after the
 tree (``flow/tcd_top/clock_balance.tcl``) delays each early gated branch of
 the top to the latest one and each tile pin to the top registers' mean
 arrival less the tile's own insertion, with ``sg13g2_buf_2`` pads of about

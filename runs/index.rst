@@ -149,13 +149,29 @@ top-28     tcd_top   channel blocked in the floor-     -8.18     ..        ..   
                      plan, stopped in repair (model)
 top-29     tcd_top   channel cleared before the tree   -0.46     -37.44    ..        ..                     ..                ..                       top-27.rst
 top-29     tcd_top   same, global route                -0.96     -229.63   ..        0                      ..                ..                       top-27.rst
+tile-22a   tcd_tile  58% tile, density 0.70, routab-   -0.609    ..        ..        0                      ..                58.0% at start           tile-22.rst
+                     ility cap 0.76, global route
+tile-22b   tcd_tile  0.72 without the routability      -0.686    ..        ..        0                      ..                58.0% at start           tile-22.rst
+                     mode, global route
+tile-22c   tcd_tile  a, tree of buf_4/buf_8, global    -0.595    ..        ..        0                      ..                58.0% at start           tile-22.rst
+                     route
+tile-22e   tcd_tile  c, flip-flops padded one site,    -0.537    ..        ..        0                      ..                58.0% at start           tile-22.rst
+                     global route, not kept
+tile-22f   tcd_tile  c, repair at global route         -0.290    ..        ..        0                      ..                58.0% at start           tile-22.rst
+tile-22    tcd_tile  f, flow slew limit 0.35 ns,       -0.212    ..        ..        0                      not converged     58.0% at start           tile-22.rst
+                     global route
+top-30     tcd_top   loop cone in a region, stopped    ..        ..        ..        ..                     ..                ..                       top-30.rst
+                     in global placement (GPL-0305)
+top-30b    tcd_top   loop cone drawn to the hub,       ..        ..        ..        ..                     ..                ..                       top-30.rst
+                     stopped in legalization
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
 ``top-4_place.png`` (fenced) and ``top-5_place.png``. ``top-26_place.png`` shows the two-row top with the redesigned loop placed
 (top-21.rst), and ``top-29_cts.png`` the same placement after the tree, with
 the channel between tiles 2 and 3 cleared above its foot (top-27.rst). ``tile-19_place.png``
-shows the tile at its 58% start by register bank (``make tile-place-picture``). Routed pictures:
+shows the tile at its 58% start by register bank (``make tile-place-picture``), and
+``tile-22_place.png`` the kept placement of tile-22 the same way. Routed pictures:
 ``tile-10_final.png``, ``tile-15_final.png`` (the rebuilt tile of signoff-4, its pin block at the east end of the south edge), ``top-12_final.png`` and ``top-20_final.png`` (the first clean route of the current top; ``make pictures``). The
 sign-off runs are in ``signoff-1.rst``, and the flat timing and clock skew
 of their levels in ``flat-1.rst``. ``top-13_place.png`` and ``top-14_place.png``

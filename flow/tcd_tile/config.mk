@@ -82,7 +82,15 @@ export PRE_DETAIL_PLACE_TCL = $(TCD_FLOW)/tcd_tile/place.sdc
 # core, density, width over height) is left unset.
 export TCD_CORNER_BLOCKAGE = 150 150 0.4
 
-export PLACE_DENSITY          = 0.66
+# The placer finds 0.66 too low for the free area and takes 0.69. Its
+# routability mode then raised the target to 0.92 and its timing mode kept
+# 0.87, so that flip-flop clusters at the survivor exchange and the sample
+# terms packed 95 to 107% of their 50 um bins, and the detailed router left
+# 321 faults there after 22 passes (tile-21). With -routability_max_density
+# 0.76 (below) the routability mode stops raising the target there and
+# keeps its least congested step (0.84), and the timing mode leaves 0.80;
+# the same tile then routes globally with 7% less demand (tile-22).
+export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -90,7 +98,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # weights the candidate paths ran from the tile's north end to the pin block
 # and back; the tile then placed at -0.51 ns and overflowed global routing
 # (tile-13), and with these at -0.23 ns with no overflow (tile-14).
-export GLOBAL_PLACEMENT_ARGS  = -timing_driven_net_weight_max 8 -timing_driven_nets_percentage 30
+export GLOBAL_PLACEMENT_ARGS  = -timing_driven_net_weight_max 8 -timing_driven_nets_percentage 30 \
+                               -routability_max_density 0.76
 
 # Scan chains by place after global placement, supplies of added buffers,
 # setup repair by sizing once the cells are legal
@@ -112,6 +121,11 @@ export TCD_REPAIR_STRIP_REBUFFERS        = 1
 
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# Left to choose, the tree builder took sg13g2_buf_16 for all 314 clock
+# buffers, 14,243 um2 beside the flip-flop clusters of 16 that each clock
+# gate drives (tile-21); with this list it takes sg13g2_buf_8, as in the top
+# (section 7 of the specification).
+export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_MOVE_SEQUENCE    = unbuffer,sizedown,sizeup,swap
@@ -123,10 +137,14 @@ export POST_CTS_TCL           = $(TCD_FLOW)/common/cts.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(TCD_FLOW)/tcd_tile/global_route.tcl
 
-# No repair at global routing. At the 58% start the repair resized about
-# 1,130 cells, and in three tries the incremental route that follows stopped
-# with GRT-0232 where the full route had no overflow (tile-19), as in tile-9.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global routing, by sizing and swaps (SETUP_MOVE_SEQUENCE), with
+# the global router's parasitics. Those read the tile 0.3 to 0.6 ns worse than
+# the tree's placement estimate; the repair resized 684 cells and took the
+# coefficient tails from -0.334 to -0.033 ns and the candidate outputs from
+# -0.595 to -0.290 ns, and the incremental route after it ended with no
+# overflow (tile-22). In the denser placement of tile-19 the incremental
+# route stopped with GRT-0232 in three tries.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Fill without decap cells, which break the Metal1 rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -21,8 +21,11 @@ The loop compares path metrics by a prefix comparator and arrives at
 its partial tails ahead of the decisions and its sample terms less the
 tap-1 products (runs/tile-18.rst). At its 58% start, 1,104.96 x 438.48 um,
 the tile routes globally on Metal1 to Metal4 with no overflow and meets
-every class at placement under its model (runs/tile-21.rst); its detailed
-route had not converged after 22 passes. The top, with a buffer tree for
+every class at placement under its model; with its placement density
+capped, a tree of smaller buffers, a data slew limit of 0.35 ns in the flow
+and repair at global routing, the global router's parasitics read it
+within 0.21 ns (runs/tile-22.rst). Its detailed route follows the course of
+tile-21's, which had not converged after 22 passes. The top, with a buffer tree for
 each reset and the channel between the south tiles kept for the pins'
 wires, routes globally with no overflow; its loop misses by 0.46 ns after
 the tree and 0.96 ns at global routing, against 1.15 and 1.67 ns for the
@@ -218,9 +221,19 @@ recorded run that feeds it a bad input and must fail.
   two-row top it misses by 1.08 ns at placement under the model, 0.46 ns
   after the tree and 0.96 ns at global routing (runs/top-27.rst).
 - The redesigned tile at its 58% start routes globally with no overflow
-  once Metal3 is given in full, but its detailed route had 336 violations
-  after 22 passes and had not converged (runs/tile-21.rst). At global
-  routing its classes miss by 0.18 to 0.68 ns.
+  only with Metal3 given in full: at an adjustment of 0.05 the kept
+  placement of tile-22 overflows 47 gcell edges, and at 0.15 the router
+  relaxes the clock nets' spacing rules. Its detailed route had 321 faults
+  after 22 passes and had not converged (runs/tile-21.rst); the lower
+  placement density of tile-22 left the first passes' counts within 8% of
+  tile-21's (runs/tile-22.rst). At global routing the candidate outputs
+  miss by 0.21 ns and the coefficient read-back by 0.01 ns.
+- The strip holds the top's cells at about 87% of its free area in the
+  placer's count, so the ACS loop's 26,000 cells cannot be held more
+  compact than their present spread: a region for them stopped global
+  placement (the placer counts every block of the die into a region's
+  area), and drawing them to the hub left it at 100 to 152% and failed
+  legalization (runs/top-30.rst).
 - The placement model reads the redesigned loop 0.6 ns worse than the tree
   then gives (runs/top-27.rst).
 - The flat timing of the routed hierarchy misses by 0.697 ns across the
