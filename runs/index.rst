@@ -149,6 +149,8 @@ top-28     tcd_top   channel blocked in the floor-     -8.18     ..        ..   
                      plan, stopped in repair (model)
 top-29     tcd_top   channel cleared before the tree   -0.46     -37.44    ..        ..                     ..                ..                       top-27.rst
 top-29     tcd_top   same, global route                -0.96     -229.63   ..        0                      ..                ..                       top-27.rst
+top-29     tcd_top   same, detailed route, 14 passes   ..        ..        ..        ..                     254, not          ..                       top-27.rst
+                                                                                                            converged
 tile-22a   tcd_tile  58% tile, density 0.70, routab-   -0.609    ..        ..        0                      ..                58.0% at start           tile-22.rst
                      ility cap 0.76, global route
 tile-22b   tcd_tile  0.72 without the routability      -0.686    ..        ..        0                      ..                58.0% at start           tile-22.rst
@@ -158,8 +160,8 @@ tile-22c   tcd_tile  a, tree of buf_4/buf_8, global    -0.595    ..        ..   
 tile-22e   tcd_tile  c, flip-flops padded one site,    -0.537    ..        ..        0                      ..                58.0% at start           tile-22.rst
                      global route, not kept
 tile-22f   tcd_tile  c, repair at global route         -0.290    ..        ..        0                      ..                58.0% at start           tile-22.rst
-tile-22    tcd_tile  f, flow slew limit 0.35 ns,       -0.212    ..        ..        0                      not converged     58.0% at start           tile-22.rst
-                     global route
+tile-22    tcd_tile  f, flow slew limit 0.35 ns,       -0.212    ..        ..        0                      3,705 after 6,    58.0% at start           tile-22.rst
+                     global route                                                                           passes
 top-30     tcd_top   loop cone in a region, stopped    ..        ..        ..        ..                     ..                ..                       top-30.rst
                      in global placement (GPL-0305)
 top-30b    tcd_top   loop cone drawn to the hub,       ..        ..        ..        ..                     ..                ..                       top-30.rst

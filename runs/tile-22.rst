@@ -120,13 +120,14 @@ Detailed routing
 The detailed route of g started at 12:54 on eight threads, beside the top's
 detailed route on seven. Faults after each pass, against tile-21's::
 
-    g        23531 16101 15243
-    tile-21  24557 17313 15369
+    g        23531 16101 15243  6784  4537  3705
+    tile-21  24557 17313 15369  6748  4520  3613
 
 The first pass took 33 minutes (tile-21: 18 minutes on an unshared
 machine). After it, Metal3 held 8,663 shorts and 460 spacing faults, Metal2
 5,418 shorts and 3,891 spacing faults, as in tile-21: the route follows
-tile-21's course, somewhat lower. The run goes on in the build's scratch
+tile-21's course pass by pass, within 8%, so the lower density and the
+smaller clock buffers did not change what limits it. The run goes on in the build's scratch
 folder; no routed database of it exists at this record.
 
 Run h (g with the padding of run e in detailed placement and the tree's

@@ -172,7 +172,22 @@ The detailed route of top-29 was started from its global route on seven
 threads, with the loop still missing, as the run that measures the
 redesign's loss from global routing to extraction (the specification,
 section 9.6) and as the routed database of a release that is not signed
-off. It had not finished when this record was written.
+off. The first start ended with its session after three passes; started
+again from the same global route at 10:50 the next session, beside the
+tile's runs, it gave after each pass::
+
+    21544 8583 8104 2729 2016 1604 1330 1054  957  893
+      493  394  329  254
+
+Its 14 passes took 4 h 35 min; the frozen top (top-20) converged in 1 h 45
+min on eight threads. After pass 10 the 493 faults were Metal2 (358),
+Metal3 (86), Metal4 (30) and Metal5 (19), shorts (278) and spacing (211),
+in two patches: 249 in the 100 um square at x = 1,200, y = 800 um, below
+the north tiles' pin blocks at the hub, and 183 between x = 1,000 and
+1,200 um at y = 500 um, above the south tiles' pin blocks. These are the
+ends of the crossings between the hub and the four pin blocks. The run had
+not converged at this record, so no extraction of it exists, and the loss
+from global routing to extraction is still not measured on the redesign.
 
 What is open
 ------------
@@ -191,4 +206,5 @@ What is open
   fast, and inside the top -0.452 ns hold at slow and -0.197 ns at fast.
   Flat timing with the routers' or extracted parasitics was not run.
 - No detailed route, extraction, ECO round or sign-off run of the top was
-  finished.
+  finished: top-29's detailed route had 254 faults after 14 passes, at
+  the hub's ends of the crossings to the pin blocks.

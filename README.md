@@ -29,7 +29,9 @@ tile-21's, which had not converged after 22 passes. The top, with a buffer tree 
 each reset and the channel between the south tiles kept for the pins'
 wires, routes globally with no overflow; its loop misses by 0.46 ns after
 the tree and 0.96 ns at global routing, against 1.15 and 1.67 ns for the
-frozen design (runs/top-27.rst). Neither level of the redesign has been
+frozen design (runs/top-27.rst); its detailed route had 254 faults after
+14 passes, at the hub's ends of the crossings to the pin blocks, and had
+not converged. Neither level of the redesign has been
 through `signoff`: the gates before routing are not all met, and every
 open item is in signoff/pending. The figures below, and the hand-off
 views, are those of the frozen design (release 1.0 and its repair round
