@@ -166,6 +166,14 @@ top-30     tcd_top   loop cone in a region, stopped    ..        ..        ..   
                      in global placement (GPL-0305)
 top-30b    tcd_top   loop cone drawn to the hub,       ..        ..        ..        ..                     ..                ..                       top-30.rst
                      stopped in legalization
+tile-23k1  tcd_tile  g's tree, Metal2 0.80 and Metal4  -0.086    ..        ..        0                      326 after 17,     58.0% at start           tile-23.rst
+                     0.10 in global route                                                                   passes, running
+tile-23s1  tcd_tile  square tile, 690.24 x 699.30 um,  -0.258    ..        ..        0                      ..                core area as k1          tile-23.rst
+                     global route
+tile-23s3  tcd_tile  square tile, 702.24 x 687.96 um,  -0.495    ..        ..        0                      531 after 11,     core area as k1          tile-23.rst
+                     pins on the east edge                                                                  passes, running
+top-31     tcd_top   tiles at the corners, column      -2.08     -521.76   ..        ..                     ..                ..                       top-31.rst
+                     between them (model)
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
@@ -173,7 +181,9 @@ Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``
 (top-21.rst), and ``top-29_cts.png`` the same placement after the tree, with
 the channel between tiles 2 and 3 cleared above its foot (top-27.rst). ``tile-19_place.png``
 shows the tile at its 58% start by register bank (``make tile-place-picture``), and
-``tile-22_place.png`` the kept placement of tile-22 the same way. Routed pictures:
+``tile-22_place.png`` the kept placement of tile-22 the same way, and
+``tile-23_place.png`` the square tile s3 of tile-23 (the same script on its
+scratch database). Routed pictures:
 ``tile-10_final.png``, ``tile-15_final.png`` (the rebuilt tile of signoff-4, its pin block at the east end of the south edge), ``top-12_final.png`` and ``top-20_final.png`` (the first clean route of the current top; ``make pictures``). The
 sign-off runs are in ``signoff-1.rst``, and the flat timing and clock skew
 of their levels in ``flat-1.rst``. ``top-13_place.png`` and ``top-14_place.png``

@@ -55,15 +55,42 @@ if {[llength [lsort -unique $pin_names]] != $ports || [llength $pin_names] != $p
   error "pin block holds [llength $pin_names] names, [llength [lsort -unique $pin_names]] distinct, for $ports ports"
 }
 
-# Two Metal2 tracks per pin, ending 5 um short of the east corner
-set pin_pitch  0.96
-set east_end   [expr {[$die xMax] / double($dbu) - 5.0}]
-set pin_x      [expr {floor(($east_end - $pin_pitch * [llength $pin_names]) / 0.48) * 0.48}]
-set pin_y      [expr {[$die yMin] / double($dbu)}]
-foreach name $pin_names {
-  place_pin -pin_name $name -layer Metal2 -location [list $pin_x $pin_y] \
-    -pin_size {0.26 0.80} -force_to_die_boundary
-  set pin_x [expr {$pin_x + $pin_pitch}]
+# TCD_PIN_EDGE selects the edge: south (the default), two Metal2 tracks per
+# pin, ending 5 um short of the east corner; or east, two Metal3 tracks per
+# pin, ending 5 um short of the south corner, for a tile placed at a corner
+# of the die with its east edge towards the die's middle.
+set pin_edge south
+if {[info exists ::env(TCD_PIN_EDGE)]} { set pin_edge $::env(TCD_PIN_EDGE) }
+# TCD_PIN_LAYERS, for the south edge, lists the layers that the pins take
+# in turn (Metal2 alone by default).
+set pin_layers Metal2
+if {[info exists ::env(TCD_PIN_LAYERS)]} { set pin_layers $::env(TCD_PIN_LAYERS) }
+if {$pin_edge eq "south"} {
+  set pin_pitch  0.96
+  set east_end   [expr {[$die xMax] / double($dbu) - 5.0}]
+  set pin_x      [expr {floor(($east_end - $pin_pitch * [llength $pin_names]) / 0.48) * 0.48}]
+  set pin_y      [expr {[$die yMin] / double($dbu)}]
+  set index      0
+  foreach name $pin_names {
+    set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
+    place_pin -pin_name $name -layer $layer -location [list $pin_x $pin_y] \
+      -pin_size {0.26 0.80} -force_to_die_boundary
+    set pin_x [expr {$pin_x + $pin_pitch}]
+    incr index
+  }
+} elseif {$pin_edge eq "east"} {
+  # From north to south, so that the decisions take the south end
+  set pin_pitch  0.84
+  set south_end  [expr {[$die yMin] / double($dbu) + 5.0}]
+  set pin_y      [expr {ceil(($south_end + $pin_pitch * [llength $pin_names]) / 0.42) * 0.42}]
+  set pin_x      [expr {[$die xMax] / double($dbu)}]
+  foreach name $pin_names {
+    place_pin -pin_name $name -layer Metal3 -location [list $pin_x $pin_y] \
+      -pin_size {0.80 0.26} -force_to_die_boundary
+    set pin_y [expr {$pin_y - $pin_pitch}]
+  }
+} else {
+  error "TCD_PIN_EDGE is $pin_edge, not south or east"
 }
 
 # ============================================================================

@@ -7,6 +7,12 @@ if {[info exists ::env(TCD_GRT_ADJUST)]} {
   foreach {layers figure} $::env(TCD_GRT_ADJUST) {
     set_global_routing_layer_adjustment $layers $figure
   }
+  # and trial regions, as x1 y1 x2 y2 (um), layer and figure
+  if {[info exists ::env(TCD_GRT_REGIONS)]} {
+    foreach {x1 y1 x2 y2 layer figure} $::env(TCD_GRT_REGIONS) {
+      set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment $figure
+    }
+  }
 } else {
   # The cells' own shapes leave the router about 3% of the horizontal
   # capacity on Metal1, so Metal3 carries nearly all horizontal wire. Metal2
@@ -17,8 +23,14 @@ if {[info exists ::env(TCD_GRT_ADJUST)]} {
   # the last 10 overflows at 0.05 (tile-20) all lay in the gcell columns of
   # Metal4 straps near the pin block, whose via stacks take three of Metal3's
   # eighteen tracks there; Metal3 is therefore given in full (tile-21).
+  # Metal2 at 0.65 left most of the detailed router's faults on Metal2, the
+  # vertical layer next to the cells' pins, while global routing used 36%
+  # of Metal4. At 0.80, with Metal4 at 0.10, global routing moves half of
+  # Metal2's demand to Metal4, still with no overflow, and the detailed
+  # route has about a fifth fewer faults after each of its first passes
+  # (tile-23). At 0.90 two Metal3 edges overflow.
   set_global_routing_layer_adjustment Metal1 0.5
-  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal2 0.80
   set_global_routing_layer_adjustment Metal3 0.0
-  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal4 0.10
 }

@@ -24,8 +24,13 @@ the tile routes globally on Metal1 to Metal4 with no overflow and meets
 every class at placement under its model; with its placement density
 capped, a tree of smaller buffers, a data slew limit of 0.35 ns in the flow
 and repair at global routing, the global router's parasitics read it
-within 0.21 ns (runs/tile-22.rst). Its detailed route follows the course of
-tile-21's, which had not converged after 22 passes. The top, with a buffer tree for
+within 0.21 ns (runs/tile-22.rst). With Metal2 given less room in global
+routing and Metal4 more, its detailed route has about a fifth fewer faults
+than tile-22's after each of its first passes (326 faults after 17
+passes, still running, against tile-21's 515 after 16), not converged
+at this commit; a square tile of the same area routes with fewer faults
+still, but in the corner floorplan that it needs the ACS loop places 0.9
+ns worse (runs/tile-23.rst, runs/top-31.rst). The top, with a buffer tree for
 each reset and the channel between the south tiles kept for the pins'
 wires, routes globally with no overflow; its loop misses by 0.46 ns after
 the tree and 0.96 ns at global routing, against 1.15 and 1.67 ns for the
@@ -228,8 +233,17 @@ recorded run that feeds it a bad input and must fail.
   relaxes the clock nets' spacing rules. Its detailed route had 321 faults
   after 22 passes and had not converged (runs/tile-21.rst); the lower
   placement density of tile-22 left the first passes' counts within 8% of
-  tile-21's (runs/tile-22.rst). At global routing the candidate outputs
-  miss by 0.21 ns and the coefficient read-back by 0.01 ns.
+  tile-21's (runs/tile-22.rst). Most faults lie on Metal2; with Metal2 at
+  0.80 and Metal4 at 0.10 in global routing the passes have about a fifth
+  fewer faults (326 after 17 passes), and had not converged at this commit
+  (runs/tile-23.rst). The horizontal wire has Metal3 alone, and in the wide
+  tile it exceeds the vertical wire; a square tile of the same area has
+  a fifth to a half fewer faults again after each pass, but it needs the
+  tiles at the die's corners, where the ACS loop placed 0.9 ns worse
+  (runs/top-31.rst). At global routing, after the flow's repair by sizing,
+  the candidate outputs miss by 0.09 ns and the coefficients' cycle into
+  the tails by 0.08 ns; a repair probe with buffering meets every class
+  there (runs/tile-23.rst).
 - The strip holds the top's cells at about 87% of its free area in the
   placer's count, so the ACS loop's 26,000 cells cannot be held more
   compact than their present spread: a region for them stopped global
