@@ -166,7 +166,7 @@ top-30     tcd_top   loop cone in a region, stopped    ..        ..        ..   
                      in global placement (GPL-0305)
 top-30b    tcd_top   loop cone drawn to the hub,       ..        ..        ..        ..                     ..                ..                       top-30.rst
                      stopped in legalization
-tile-23k1  tcd_tile  g's tree, Metal2 0.80 and Metal4  -0.086    ..        ..        0                      326 after 17,     58.0% at start           tile-23.rst
+tile-23k1  tcd_tile  g's tree, Metal2 0.80 and Metal4  -0.086    ..        ..        0                      108 after 24,     58.0% at start           tile-23.rst
                      0.10 in global route                                                                   passes, running
 tile-23s1  tcd_tile  square tile, 690.24 x 699.30 um,  -0.258    ..        ..        0                      ..                core area as k1          tile-23.rst
                      global route

@@ -129,15 +129,19 @@ still running at this record; tile-21 and g from their records)::
     tile-21  24557 17313 15369  6748  4520  3613  2754   ...  1347 (11)   515 (16)   370 (21)   321 (22)
     g        23531 16101 15243  6784  4537  3705  2944
     k1       22085 12999 12428  5229  3773  2934  2288  1882  1575  1380   994
-               762   562   467   421   389   326
+               762   562   467   421   389   326   377   238   166   154   135
+               110   108
     s3       17170  9277  8068  3500  2460  1754  1313  1102   958   746   531
+               411   386   363   281   258   250   841
     k3       21820
 
-k1 has about a quarter fewer faults than tile-21 after the same number of
-passes (994 against 1,347 after 11, 389 against 515 after 16), and s3 a
-fifth to a half fewer than k1, more in the later passes (17,170 against
-22,085 after 1, 1,754 against 2,934 after 6, 531 against 994 after 11). k3's first pass is within 1.2% of
-k1's: putting every other pin on Metal4 does not change the first pass.
+k1 has a quarter to three fifths fewer faults than tile-21 after the same
+number of passes (994 against 1,347 after 11, 389 against 515 after 16,
+135 against 321 after 22). Over its first 17 passes s3 had a fifth to a
+half fewer than k1 (17,170 against 22,085 after 1, 1,754 against 2,934
+after 6, 531 against 994 after 11, 250 against 326 after 17); its 18th
+pass rose to 841. k3's first pass is within 1.2% of k1's: putting every
+other pin on Metal4 does not change the first pass.
 After k1's eleventh pass 932 of its 994 faults lay at x = 500 to 1,000 um
 and y = 0 to 400 um, north and west of the pin block, 741 of those on
 Metal2; after s3's sixth pass 522 of its 1,754 faults lay in one 100 um
@@ -160,9 +164,10 @@ What is open
 ------------
 
 - The tile's detailed route at 58% has not converged at this record. k1,
-  the committed flow's setting, is about five passes ahead of tile-21 and
-  slowing (421, 389, 326 after passes 15 to 17). Whether it ends clean is
-  not settled; the runs go on in the build's scratch folders.
+  the committed flow's setting, had 108 faults after 24 passes against
+  tile-21's 321 after 22, and its passes now take about five minutes each.
+  Whether it ends clean is not settled; the runs go on in the build's
+  scratch folders.
 - Metal3 is the tile's one horizontal routing layer. Every try to move
   more wire off Metal2 in the wide tile (k2, k4) overflows Metal3.
 - The square tile s3 routes best, but the top's corner floorplan that it

@@ -26,8 +26,8 @@ capped, a tree of smaller buffers, a data slew limit of 0.35 ns in the flow
 and repair at global routing, the global router's parasitics read it
 within 0.21 ns (runs/tile-22.rst). With Metal2 given less room in global
 routing and Metal4 more, its detailed route has about a fifth fewer faults
-than tile-22's after each of its first passes (326 faults after 17
-passes, still running, against tile-21's 515 after 16), not converged
+than tile-22's after each of its first passes (108 faults after 24
+passes, still running, against tile-21's 321 after 22), not converged
 at this commit; a square tile of the same area routes with fewer faults
 still, but in the corner floorplan that it needs the ACS loop places 0.9
 ns worse (runs/tile-23.rst, runs/top-31.rst). The top, with a buffer tree for
@@ -234,11 +234,12 @@ recorded run that feeds it a bad input and must fail.
   after 22 passes and had not converged (runs/tile-21.rst); the lower
   placement density of tile-22 left the first passes' counts within 8% of
   tile-21's (runs/tile-22.rst). Most faults lie on Metal2; with Metal2 at
-  0.80 and Metal4 at 0.10 in global routing the passes have about a fifth
-  fewer faults (326 after 17 passes), and had not converged at this commit
+  0.80 and Metal4 at 0.10 in global routing the passes have a quarter to
+  three fifths fewer faults than tile-21's (108 after 24 passes), and had
+  not converged at this commit
   (runs/tile-23.rst). The horizontal wire has Metal3 alone, and in the wide
   tile it exceeds the vertical wire; a square tile of the same area has
-  a fifth to a half fewer faults again after each pass, but it needs the
+  a fifth to a half fewer faults again over its first 17 passes, but it needs the
   tiles at the die's corners, where the ACS loop placed 0.9 ns worse
   (runs/top-31.rst). At global routing, after the flow's repair by sizing,
   the candidate outputs miss by 0.09 ns and the coefficients' cycle into
