@@ -13,6 +13,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include model/model.mk
 include tb/scan/scan.mk
+include tb/ring_reset/ring_reset.mk
 
 # ============================================================================
 # Test command of the README, run by CI
@@ -20,7 +21,7 @@ include tb/scan/scan.mk
 
 # Every prerequisite writes to a folder of its own, so CI runs them side by
 # side (make -j). Each sign-off run then shares the machine with the others.
-test: bench bench-tile coverage mutants mutant-proofs mutant-proof-case four-state ci-flow early floorplan-case
+test: bench bench-tile ring-reset coverage mutants mutant-proofs mutant-proof-case four-state ci-flow early floorplan-case
 
 # ============================================================================
 # Function

@@ -86,14 +86,14 @@ set_output_delay {*}$at_ring -min 0.0  $ring_scan_out
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Proof of the hold exception. test_mode at 1 selects each pin at its reset
-# mux, so the pins reach 3,282 RESET_B pins, the tiles' rst_n and the D pins
-# of the two ready synchronizers' first stages. The tester changes a reset
+# mux, so the pins reach the RESET_B pins of the top's registers, the tiles'
+# rst_n and the D pins of the two ready synchronizers' first stages. The tester changes a reset
 # only with the clocks stopped or at a falling edge, as the scan shift
 # simulation does, so each change lands at least half a shift cycle from a
 # rising edge, while the dropped checks count from the rising edge. The two
 # D pins carry no data either, since scan_en at 1 holds their SCE at 1, as
 # at the ring's flops below. Without this line, at slow and fast
-# (exceptions-1):
+# (exceptions-1, on eco-6):
 #   removal at RESET_B, 3282 pins  +0.037  -0.057 ns  u_reset_sync.stage1
 #   hold at the tiles' rst_n       +1.449  +0.428 ns
 #   hold at D, 2 pins              -1.491  -0.764 ns  u_ring.u_ring_ready_sync.stage1

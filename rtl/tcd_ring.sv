@@ -7,6 +7,7 @@ module tcd_ring
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,
   input  logic        enable,
   input  logic        test_mode,
   input  logic        scan_en,
@@ -65,10 +66,18 @@ module tcd_ring
     .reset_out_n (ring_reset_n)
   );
 
-  // Core reset and acknowledge
+  // Core reset and acknowledge. rst_async_n is the core reset asserted at
+  // once, two clk edges ahead of rst_n, and released with it. It clears the
+  // ready synchronizer, so the ring side refuses every update from the
+  // moment the core reset is asserted; the release of rst_n passes both
+  // stages.
+  logic core_ready_reset_n;
+
+  assign core_ready_reset_n = ring_reset_n & rst_async_n;
+
   tcd_sync u_core_ready_sync (
     .clk   (ring_clk),
-    .rst_n (ring_reset_n),
+    .rst_n (core_ready_reset_n),
     .d     (rst_n),
     .q     (core_ready)
   );

@@ -29,7 +29,11 @@ module tcd_top
 );
 
   logic                                                   core_rst_n;
+  logic                                                   port_rst_n;
+  logic                                                   memory_run;
   logic                                                   enable;
+  logic                                                   memory_enable;
+  logic                                                   output_valid;
   logic [PAIRS-1:0][SAMPLE_WIDTH-1:0]                     sample;
   logic [PAIRS-1:0][SAMPLE_WIDTH-1:0]                     delayed_sample;
   logic [PAIRS-1:0][STATES-1:0][1:0][METRIC_WIDTH-1:0]    cand_metric_a;
@@ -77,12 +81,21 @@ module tcd_top
   // Global enable
   assign enable = sample_valid;
 
-  // Core reset
-  tcd_reset_sync u_reset_sync (
-    .clk         (clk),
-    .reset_in_n  (rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (core_rst_n)
+  // Core reset. The registers take the held reset, which asserts at the
+  // third clk edge after rst_n falls, so that the reset clears them just
+  // after an edge, never between edges. The window memories are clocked only
+  // while memory_run is high, and it is low from the edge at which the held
+  // reset asserts to the second edge after its release, so that the reset
+  // changes no memory input near an edge that clocks the memory. The
+  // decision ports and the ring side's ready take the reset asserted at
+  // once. Both resets are released at the second edge after rst_n rises.
+  tcd_core_reset u_reset_sync (
+    .clk              (clk),
+    .reset_in_n       (rst_n),
+    .test_mode        (test_mode),
+    .reset_out_n      (port_rst_n),
+    .held_reset_out_n (core_rst_n),
+    .run_out          (memory_run)
   );
 
   // ==========================================================================
@@ -222,13 +235,15 @@ module tcd_top
     .state_metric   (state_metric),
     .oldest_symbol  (oldest_symbol),
     .final_decision (final_decision),
-    .decision_valid (decision_valid)
+    .decision_valid (output_valid)
   );
 
-  assign decision0 = final_decision[0];
-  assign decision1 = final_decision[1];
-  assign decision2 = final_decision[2];
-  assign decision3 = final_decision[3];
+  // The decision ports clear as soon as the core reset is asserted
+  assign decision0      = final_decision[0] & {SYMBOL_WIDTH{port_rst_n}};
+  assign decision1      = final_decision[1] & {SYMBOL_WIDTH{port_rst_n}};
+  assign decision2      = final_decision[2] & {SYMBOL_WIDTH{port_rst_n}};
+  assign decision3      = final_decision[3] & {SYMBOL_WIDTH{port_rst_n}};
+  assign decision_valid = output_valid & port_rst_n;
 
   // ==========================================================================
   // Control ring, adaptation and window
@@ -238,6 +253,7 @@ module tcd_top
   tcd_ring u_ring (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .rst_async_n         (port_rst_n),
     .enable              (enable),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
@@ -316,10 +332,12 @@ module tcd_top
     .sram_read_data      (sram_read_data)
   );
 
-  // Window memories
+  // Window memories, clocked in enabled cycles while the core reset lets them
+  assign memory_enable = enable & memory_run;
+
   tcd_sram u_sram0 (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (memory_enable),
     .test_enable (scan_en),
     .select      (sram_select[0]),
     .write       (sram_write[0]),
@@ -330,7 +348,7 @@ module tcd_top
 
   tcd_sram u_sram1 (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (memory_enable),
     .test_enable (scan_en),
     .select      (sram_select[1]),
     .write       (sram_write[1]),
@@ -341,7 +359,7 @@ module tcd_top
 
   tcd_sram u_sram2 (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (memory_enable),
     .test_enable (scan_en),
     .select      (sram_select[2]),
     .write       (sram_write[2]),
@@ -352,7 +370,7 @@ module tcd_top
 
   tcd_sram u_sram3 (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (memory_enable),
     .test_enable (scan_en),
     .select      (sram_select[3]),
     .write       (sram_write[3]),

@@ -108,7 +108,7 @@ if {$name ne $mutant} {
 # Both copies then get equal inputs for as long as the kept outputs agree,
 # which is what the proofs show.
 set boxes {}
-foreach module {tcd_reset_sync tcd_feeder tcd_output tcd_ring tcd_lms tcd_window tcd_sram} {
+foreach module {tcd_reset_sync tcd_core_reset tcd_feeder tcd_output tcd_ring tcd_lms tcd_window tcd_sram} {
   lappend boxes --blackboxed-module $module
 }
 
@@ -188,8 +188,11 @@ proc prove {step miter arguments} {
 }
 
 # Core reset in step 1, released after it, and no scan
-set reset {-set in_scan_en 0 -set in_test_mode 0 -set-at 1 in_u_reset_sync.reset_out_n 0}
-foreach at {2 3 4} { lappend reset -set-at $at in_u_reset_sync.reset_out_n 1 }
+set reset {-set in_scan_en 0 -set in_test_mode 0}
+foreach output {reset_out_n held_reset_out_n} {
+  lappend reset -set-at 1 in_u_reset_sync.$output 0
+  foreach at {2 3 4} { lappend reset -set-at $at in_u_reset_sync.$output 1 }
+}
 
 # Bit 0 of every first slice symbol of the tiles, held in bit 6k of each
 # candidate slice register

@@ -6,6 +6,11 @@ include = "signoff/tcd_top.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The database judged, by default the repair round's routed one. A partial
+# run on an earlier stage names it, e.g. -D stage=base/5_1_grt.
+[vars]
+stage = "eco/6_final"
+
 # ============================================================================
 # Modes
 # ============================================================================
@@ -45,8 +50,8 @@ input_ns = [0.0, 0.0]
 
 [files]
 synth = "build/flow/tcd_top/results/ihp-sg13g2/tcd_top/base/1_2_yosys.v"
-odb   = "build/flow/tcd_top/results/ihp-sg13g2/tcd_top/eco/6_final.odb"
-gds   = "build/flow/tcd_top/results/ihp-sg13g2/tcd_top/eco/6_final.gds"
+odb   = "build/flow/tcd_top/results/ihp-sg13g2/tcd_top/$stage.odb"
+gds   = "build/flow/tcd_top/results/ihp-sg13g2/tcd_top/$stage.gds"
 
 # ============================================================================
 # Macros
@@ -77,9 +82,23 @@ reason = "scan flops replace the plain flops in the floorplan step and are stitc
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
+from   = ["ring_rst_n"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through its own synchronizer"
+reason = "the ring reset asserts asynchronously and is released through its own synchronizer"
+
+# The core reset into the window SRAMs is a reset-domain crossing, which the
+# structural check does not trace: no path runs from rst_n to an SRAM pin.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset clears its synchronizer's first stages, the decision ports' gate and the ring side's ready at once; the core's registers take its held reset, asserted and released by a register of clk, and the window SRAMs' clock gates are closed from the edge at which it asserts to the second edge after its release, so that the reset changes no SRAM input near an edge that clocks the SRAM (tb/reset_memory)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync.stage2"]
+modes  = ["func"]
+reason = "the core reset, asserted at once, clears the ring side's ready synchronizer, whose release passes both of its stages"
 
 [[crossing]]
 scheme = "other"
@@ -98,10 +117,11 @@ modes  = ["func"]
 reason = "toggle handshake between ring_clk and clk, two stages on each side"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.u_ring_reset_sync.stage2", "u_reset_sync.stage2"]
-modes  = ["func"]
-reason = "each side learns that the other is out of reset through its own synchronizer"
+scheme   = "synchroniser"
+from     = ["u_ring.u_ring_reset_sync.stage2", "u_reset_sync.held"]
+gated_by = ["u_reset_sync.stage2"]
+modes    = ["func"]
+reason   = "each side learns that the other is out of reset through its own synchronizer; the core reset's second stage also clears the ring side's ready synchronizer at once, so that no update is taken once the core reset is asserted"
 
 [[crossing]]
 scheme = "qualified"

@@ -133,7 +133,7 @@ export TCD_REPAIR_STRIP_REBUFFERS        = 1
 # placement (reset_tree.tcl), eight loads a buffer as the Liberty's fanout
 # limit allows; repair's own tree for the core reset was eleven levels of
 # sg13g2_buf_1 and missed recovery by 1.8 ns after the tree (top-23).
-export TCD_RESET_STAGES       = reset_core u_reset_sync.stage2$$_DFF_PN0_ reset_ring u_ring.u_ring_reset_sync.stage2$$_DFF_PN0_
+export TCD_RESET_STAGES       = reset_core u_reset_sync.held$$_DFF_P_ reset_ring u_ring.u_ring_reset_sync.stage2$$_DFF_PN0_
 export TCD_RESET_FANOUT       = 8
 export TCD_RESET_LEAF_BUFFER  = sg13g2_buf_4
 export TCD_RESET_TRUNK_BUFFER = sg13g2_buf_8

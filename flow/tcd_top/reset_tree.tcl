@@ -2,7 +2,7 @@
 # reset_tree.tcl : buffer trees of the synchronized resets
 # ----------------------------------------------------------------------------
 
-# Each synchronized reset leaves its second stage through the test bypass mux
+# Each synchronized reset leaves its last register through the test bypass mux
 # and reaches every register of its domain. Left to the placement's repair,
 # the core reset's 3,232 loads got eleven levels of sg13g2_buf_1, 6.2 ns of
 # data path, and missed recovery by 1.8 ns after the tree (top-22, top-23).
