@@ -59,9 +59,10 @@ S1    high      One pass applied up to 256 steps from errors computed with   Eac
                 about 210 and decisions failed.
 S2    high      The four identical tiles received the same branch and half   Each tile receives its own pair's subset bit in place of     every bit-exact bench run (subsets D1 to D7
                 bits, so under D2 two pairs stored the wrong newest symbol.  the half bit, formed per tile in the top.                    mix A and B across pairs)
-S3    high      A ring reset falling in the cycle of a coefficient write     The other domain's reset is synchronized for assertion too   bench reset run sweeping the ring reset
-                cleared the strobe and held data asynchronously, so tiles    and clears the handshake synchronously; a command is         over every cycle of a transfer
-                could take a mixed value or a cut commit.                    carried out whole or not at all.
+S3    high      A ring reset falling in the cycle of a coefficient write     The ring reset reaches the core side through a synchronizer  bench reset run sweeping the ring reset
+                cleared the strobe and held data asynchronously, so tiles    for assertion too, and each side clears its part of the      over every cycle of a transfer
+                could take a mixed value or a cut commit.                    handshake synchronously; a command is carried out whole or
+                                                                             not at all.
 S4    high      A command carried out in a cycle with ``sample_valid`` low   The core side holds a command until an enabled cycle         bench run with a command issued during a
                 was acknowledged but lost by the gated targets.              carries it out, and acknowledges after completion.           long run of ``sample_valid`` low
 S5    medium    Words 0 to 11 of a window lacked the earlier decisions       Each pair keeps its last ``TAPS`` final decisions, frozen    bench run ``window``: words 0 to 11

@@ -206,14 +206,15 @@ section 7), so the canceller must not be given more of the cycle.
 The following table gives the exceptions of the partition's constraints
 (the specification, section 9.5).
 
-=========================================  =======  ==================================
-Paths                                      Mode     Bound
-=========================================  =======  ==================================
-from ``rst_n``, ``ring_rst_n``             func     7.27 ns, no hold check
-from ``rst_n``, ``ring_rst_n``             shift    20.0 ns, no hold check
-``ring_clk`` to ``clk`` and back           func     7.27 ns each way, no hold check
-held ring command to the core's copy       shift    7.27 ns, no hold check
-=========================================  =======  ==================================
+================================================  =======  ==================================
+Paths                                             Mode     Bound
+================================================  =======  ==================================
+from ``rst_n``, ``ring_rst_n``                    func     7.27 ns, no hold check
+from ``rst_n``, ``ring_rst_n``                    shift    20.0 ns, no hold check
+``ring_clk`` to ``clk`` and back                  func     7.27 ns each way, no hold check
+held ring command to the core's copy              shift    7.27 ns, no hold check
+request toggle to its first synchronizer stage    shift    7.27 ns, no hold check
+================================================  =======  ==================================
 
 Each bound is a ``set_max_delay -ignore_clock_latency``. In ``shift`` both
 clocks come from one source and are timed as one domain.
@@ -221,19 +222,21 @@ clocks come from one source and are timed as one domain.
 5 Resets
 ========
 
-Each clock domain has its own active-low reset, asserted asynchronously and
-released through a two-stage synchronizer inside the partition. The
-following table gives the minimum lengths (the interface specification,
-section 5.2).
+Each clock domain has its own active-low reset, released through a
+two-stage synchronizer inside the partition. The ring reset and the core
+reset's effect at the ports assert asynchronously, and the core's registers
+clear at the third ``clk`` edge after ``rst_n`` falls, so ``clk`` must run
+while ``rst_n`` is low. The following table gives the minimum lengths (the
+interface specification, section 5.2).
 
-==============  ===================================  ==========================================
-Reset           Minimum low time                     After release
-==============  ===================================  ==========================================
-``rst_n``       32 ``clk`` cycles (233 ns)           the first enabled cycle that counts ends
-                                                     at the third ``clk`` edge
-``ring_rst_n``  4 ``ring_clk`` cycles (200 ns)       the first two ``ring_clk`` edges neither
-                                                     shift nor update the ring segment
-==============  ===================================  ==========================================
+==============  =====================================  ==========================================
+Reset           Minimum low time                       After release
+==============  =====================================  ==========================================
+``rst_n``       32 ``clk`` and 4 ``ring_clk`` cycles   the first enabled cycle that counts ends
+                                                       at the third ``clk`` edge
+``ring_rst_n``  4 ``ring_clk`` cycles (200 ns)         the first two ``ring_clk`` edges neither
+                                                       shift nor update the ring segment
+==============  =====================================  ==========================================
 
 Either reset may be applied alone. A core reset keeps the SRAM contents. The
 ring side reports the core ready only once it has seen the core reset end

@@ -14,14 +14,14 @@ The decoder takes one 4D sample per enabled cycle on its west edge and
 returns one 4D decision per enabled cycle on its east edge, 19 enabled cycles
 later. The following table gives the ports of ``tcd_top``.
 
-==================  ====  =====  =====  ========================================
+==================  ====  =====  =====  =====================================================
 Port                Dir   Width  Edge   Function
-==================  ====  =====  =====  ========================================
+==================  ====  =====  =====  =====================================================
 ``sample0..3``      in    10     west   equalized sample of pair 0 to 3
 ``sample_valid``    in    1      west   sample valid and global enable
 ``decision0..3``    out   3      east   final PAM5 decision of pair 0 to 3
 ``decision_valid``  out   1      east   decision ports hold a new decision
-``ring_clk``        in    1      west   ring clock, 20 MHz
+``ring_clk``        in    1      west   ring clock, 20 MHz at most; it may run slower or stop
 ``ring_rst_n``      in    1      west   ring reset, active low, asynchronous
 ``ring_update``     in    1      west   ring frame strobe
 ``ring_in``         in    1      west   ring serial data in
@@ -32,7 +32,7 @@ Port                Dir   Width  Edge   Function
 ``scan_en``         in    1      south  scan shift enable
 ``scan_in``         in    24     south  scan chain inputs
 ``scan_out``        out   24     south  scan chain outputs
-==================  ====  =====  =====  ========================================
+==================  ====  =====  =====  =====================================================
 
 Samples are 10-bit two's complement, with PAM5 levels at 0, +-128 and +-256.
 Decisions are 3-bit two's complement symbols from -2 to +2. Inputs are
@@ -111,16 +111,16 @@ Opcode  Name           Action                                    Result data
 The response loaded at an update edge reports the state after that edge has
 taken its command. The following table gives its fields.
 
-=======  ==========  ===========================================================
+=======  ==========  ==============================================================
 Bits     Field       Meaning
-=======  ==========  ===========================================================
+=======  ==========  ==============================================================
 0        ready       the core is out of reset and can take commands
 1        busy        a command is in flight
-2        refused     the command of this update was not taken
+2        refused     the command of this update was not taken; never set for a NOP
 3        done        the last command taken has completed; data is its result
 7:4      opcode      opcode of the last command taken
 39:8     data        result of the last command taken, 0 while it is not done
-=======  ==========  ===========================================================
+=======  ==========  ==============================================================
 
 A command other than NOP is taken when the core is ready and no command is in
 flight. Otherwise it is refused and has no effect. A taken command stays in
@@ -128,6 +128,12 @@ flight until its result has crossed back to the ring clock. The master polls
 with NOP frames until ``done`` is set. A command can stay in flight for a
 whole adaptation pass (section 4), and for as long as ``sample_valid`` stays
 low, because commands are only carried out in enabled cycles.
+
+The result reaches the ring side at the fourth or fifth ``ring_clk`` edge
+after the ``clk`` edge that ends the enabled cycle in which the command
+completes. The response of an update at or after that edge shows busy clear
+and done set. An update at that very edge still finds the command in flight,
+so it refuses a new command.
 
 3.5 Status word
 ---------------
@@ -149,10 +155,13 @@ Bits     Field
 
 A taken command reaches the core no earlier than the second and no later
 than the fifth ``clk`` edge after the ``ring_clk`` edge that took it. The
-core carries it out in the first enabled cycle, from then on, in which its
-resource is free (section 4). A command carried out in enabled cycle ``t``
-acts at the edge that ends ``t``. A read returns the value as it stands at
-the start of ``t``.
+core carries it out in the first enabled cycle that begins at or after that
+edge and in which its resource is free (section 4). A command carried out in
+enabled cycle ``t`` acts at the edge that ends ``t``. A read returns the
+value as it stands at the start of ``t``. A COEF_READ completes in the
+enabled cycle after the one that carries it out, a WINDOW_READ in the second
+enabled cycle after it, and every other command in the cycle that carries it
+out.
 
 4 Conflicts
 ===========
@@ -187,26 +196,34 @@ freeze cleared in FROZEN                       the engine starts again with PRIM
 5.1 Effect
 ----------
 
-Each clock domain has its own reset, asserted asynchronously and released
-through a two-stage synchronizer. In ``test_mode`` each reset comes straight
-from its port. The following table gives the effect of each reset.
+Each clock domain has its own reset, released through a two-stage
+synchronizer. The ring reset is asserted asynchronously. The core reset
+clears the decision ports and the ring side's ``ready`` as soon as ``rst_n``
+falls, and the core's registers at the third ``clk`` edge after it, so that
+they clear just after an edge. The window SRAMs are not clocked from that
+edge to the second edge after the release, so the reset changes none of their
+inputs near an edge that clocks them. ``clk`` must run while ``rst_n`` is
+low. In ``test_mode`` each reset comes straight from its port. The following
+table gives the effect of each reset.
 
 =======================  ====================================================================
 Reset                    Effect
 =======================  ====================================================================
 ``rst_n`` alone          clears the datapath, the metrics, the survivors, both coefficient
                          sets and ``mu``, sets the freeze flag and leaves the engine in
-                         FROZEN. The SRAM
-                         contents are kept. The ring segment reports ``ready`` low, drops a
-                         command in flight without carrying it out, and refuses commands.
-``ring_rst_n`` alone     clears the ring segment, its response and its status. A command in
-                         flight that has not been carried out is dropped. Decoding and the
-                         engine continue.
+                         FROZEN. The SRAM contents are kept. The ring segment reports
+                         ``ready`` low and refuses commands. A command in flight is dropped:
+                         it is never reported done, and the reset clears whatever it set.
+``ring_rst_n`` alone     clears the ring segment and its response word; ``mu``, the freeze
+                         flag and the engine are kept. A command in flight that has not been
+                         carried out is dropped. Decoding continues.
 both                     both of the above
 =======================  ====================================================================
 
-Each reset reaches the other clock's side of the ring handshake through a
-two-stage synchronizer, for assertion and release alike, and clears it
+The core reset's assertion reaches the ring side at once, so the ring side
+refuses every update from the moment ``rst_n`` falls. Its release, and the
+ring reset's assertion and release, reach the other clock's side of the ring
+handshake through a two-stage synchronizer, which clears that side
 synchronously. A command is thus either carried out whole or not at all, and
 no coefficient strobe is cut short.
 
@@ -218,17 +235,18 @@ read returns its own word or tap.
 5.2 Minimum length and release
 ------------------------------
 
-``rst_n`` must stay low for at least 32 ``clk`` cycles. That is 233 ns at
-137.5 MHz, more than four ``ring_clk`` cycles, so that the ring side sees it
-through its synchronizer. ``ring_rst_n`` must stay low for at least four
-``ring_clk`` cycles (200 ns), which covers the core's synchronizer.
+``rst_n`` must stay low for at least 32 ``clk`` cycles and at least four
+``ring_clk`` cycles, so that the ring side clears the command that it holds.
+``ring_rst_n`` must stay low for at least four ``ring_clk`` cycles (200 ns),
+which covers the core's synchronizer.
 
 After ``rst_n`` rises, the first two ``clk`` edges still find the core in
 reset. The first enabled cycle that counts is the one that ends at the third
 edge. Samples before it are ignored. After ``ring_rst_n`` rises, the first
 two ``ring_clk`` edges still find the segment in reset, and neither shift
-nor update it. The ring side reports ``ready`` once it has seen the core out
-of reset through its synchronizer.
+nor update it. The ring side reports ready from the third or fourth
+``ring_clk`` edge after ``rst_n`` rises, and from the fifth after
+``ring_rst_n`` rises.
 
 6 Free-running registers
 ========================

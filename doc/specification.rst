@@ -369,6 +369,17 @@ enabled cycle ``t`` the delayed sample and ``DOUT`` belong to symbol
 decisions, shifted in every enabled cycle outside the capture and pass
 phases. ``hist[1]`` is the most recent.
 
+A core reset keeps the window. Each SRAM's select, write, address and data
+inputs are formed without a register from the engine's and the window's
+registers, so a reset that cleared those registers between two edges could
+change them inside the SRAM's setup and hold window (1.0 ns each way). The
+core's registers therefore take the held reset of the core's synchronizer,
+which asserts at the third ``clk`` edge after ``rst_n`` falls, and each
+SRAM's clock gate takes ``sample_valid`` and the synchronizer's run flag,
+which is low from the edge at which the held reset asserts to the second edge
+after its release. No edge that clocks an SRAM then meets an input changed
+by the reset.
+
 4.3 Engine schedule
 -------------------
 
@@ -764,8 +775,8 @@ Ports                                                          Dir  Budget      
 ``sample``                                                     in   at the pin by 1.6 ns           1.6           0.0
 ``enable``                                                     in   at the pin by 4.3 ns           4.3           0.0
 ``oldest_symbol``                                              out  at the pin by 2.0 ns           5.05          0.0
-``coef_addr``, ``coef_wdata``, ``coef_write``, ``coef_commit`` in   at the pin by 2.0 ns           2.0           0.0
-``coef_rdata``                                                 out  at the pin by 4.2 ns           2.85          0.0
+``coef_addr``, ``coef_wdata``, ``coef_write``, ``coef_commit`` in   at the pin by 2.5 ns           2.5           0.0
+``coef_rdata``                                                 out  at the pin by 5.25 ns          1.80          0.0
 ``rst_n``                                                      in   at the pin by 3.0 ns           3.0           0.0
 ``scan_in``, ``scan_out``                                      both 40% of the period              2.908 or 16.0 0.0
 ============================================================== ==== ============================== ============= ========
@@ -799,12 +810,12 @@ and the top's return 1.0 ns unused (tile-20). The write, address and commit
 pins also reach the clock gates of the coefficient banks, where 2.5 ns
 leaves more room than the ``enable`` budget does.
 
-The tile's ``rst_n`` is the core reset after the top's synchronizer, released
-on ``clk``. Its recovery and removal are timed as those of any input. The top
+The tile's ``rst_n`` is the core reset after the top's synchronizer, asserted
+and released on ``clk``. Its recovery and removal are timed as those of any input. The top
 reaches the four tiles within 3.0 ns, which leaves the tile 3.2 ns for its
 own reset tree.
 
-Each synchronized reset of the top leaves its second stage through the test
+Each synchronized reset of the top leaves its last register through the test
 bypass mux to a buffer tree of its own, built after global placement
 (``flow/tcd_top/reset_tree.tcl``): the loads are split in halves along the
 longer side of their box until a group holds at most eight, the fanout limit
@@ -842,8 +853,13 @@ Each bound is written with ``set_max_delay -ignore_clock_latency``, so that
 it counts the data path alone. Each reset port is given an input delay of
 zero against its own clock, so that the bound starts at the pin.
 
-A reset asserts asynchronously and is released through a synchronizer. In
-``func`` its assertion must reach every synchronizer within one core cycle.
+Each reset pin reaches only the registers of its synchronizer that it clears
+asynchronously: the two stages of each synchronizer, and the first stage of
+the core's held reset. In ``func`` the pin's assertion must reach them
+within one core cycle. The core synchronizer's second stage clears the
+decision ports and the ring side's ``ready`` at once, and the core's
+registers take the held reset, which is launched from ``clk`` for assertion
+and release alike (section 4.2).
 In ``shift`` each reset comes straight from its pin to every register, past
 the synchronizers, and the tester holds it still while the clocks run, so
 half a shift cycle bounds it.
