@@ -87,10 +87,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Proof of the hold exception. test_mode at 0 selects the registers at
 # each reset mux and disables the pin's arc through it (A1 -> X, Disabled
 # by constant), so the pins reach only the RESET_B pins of both stages of
-# the two reset synchronizers and of the core's held first stage. A release
-# too close to the clock leaves a first stage late or metastable for one
-# cycle, which its second stage absorbs, and that stage's D is still the
-# first stage's reset 0 at that edge. Without this line, at slow and fast
+# the two reset synchronizers. A release too close to the clock leaves the
+# first stage late or metastable for one cycle, which the second stage
+# absorbs, and the second stage's D is still the first stage's reset 0 at
+# that edge. Without this line, at slow and fast
 # (exceptions-1, on eco-6):
 #   removal at RESET_B, 4 pins  +0.037  -0.057 ns  u_reset_sync.stage1
 

@@ -32,6 +32,7 @@
       "rtl/tcd_lms.sv",
       "rtl/tcd_output.sv",
       "rtl/tcd_reset_sync.sv",
+      "rtl/tcd_core_reset.sv",
       "rtl/tcd_ring.sv",
       "rtl/tcd_select.sv",
       "rtl/tcd_sram.sv",

@@ -853,9 +853,8 @@ Each bound is written with ``set_max_delay -ignore_clock_latency``, so that
 it counts the data path alone. Each reset port is given an input delay of
 zero against its own clock, so that the bound starts at the pin.
 
-Each reset pin reaches only the registers of its synchronizer that it clears
-asynchronously: the two stages of each synchronizer, and the first stage of
-the core's held reset. In ``func`` the pin's assertion must reach them
+Each reset pin reaches only the two stages of its synchronizer, which it
+clears asynchronously. In ``func`` the pin's assertion must reach them
 within one core cycle. The core synchronizer's second stage clears the
 decision ports and the ring side's ``ready`` at once, and the core's
 registers take the held reset, which is launched from ``clk`` for assertion

@@ -13,10 +13,9 @@ module tcd_core_reset (
 
   logic stage1;
   logic stage2;
-  logic held_stage1;
-  logic held;
   logic delay1;
   logic delay2;
+  logic held;
 
   // Asynchronous assertion, release after two edges
   always_ff @(posedge clk or negedge reset_in_n) begin
@@ -29,47 +28,22 @@ module tcd_core_reset (
     end
   end
 
-  // The held reset's first stage equals stage1, so it is a kit cell, which
-  // synthesis does not merge into stage1. Each first stage then feeds its
-  // second stage alone.
-  sg13g2_dfrbpq_1 u_held_stage1 (
-    .CLK     (clk),
-    .D       (1'b1),
-    .RESET_B (reset_in_n),
-    .Q       (held_stage1)
-  );
-
-  // The held reset is released with reset_out_n, as the second stage behind
-  // its own first stage, but asserts only at the third edge after
-  // reset_in_n falls, once stage2's fall has passed two more stages.
-  // run_out falls at the second edge after reset_in_n falls, so that a clock
+  // The second stage's fall passes three more stages, so the held reset,
+  // stage2 or held, asserts at the third edge after reset_in_n falls and is
+  // released with stage2. run_out falls at the second edge, so that a clock
   // gate enabled by it passes no edge from the one at which the held reset
   // asserts, and rises two edges after the release. None of these three
   // registers has a reset.
   always_ff @(posedge clk) begin
     delay1 <= stage2;
     delay2 <= delay1;
-    held   <= held_stage1 | delay2;
+    held   <= delay2;
   end
 
   // In test mode each reset comes straight from the pin, so that a value
-  // shifting through the scan chain can never reset the design. The bypass
-  // muxes are kit cells, so that each reset leaves its register through one
-  // mux, where the flow roots the reset's buffer tree.
-  sg13g2_mux2_1 u_bypass (
-    .A0 (stage2),
-    .A1 (reset_in_n),
-    .S  (test_mode),
-    .X  (reset_out_n)
-  );
-
-  sg13g2_mux2_1 u_held_bypass (
-    .A0 (held),
-    .A1 (reset_in_n),
-    .S  (test_mode),
-    .X  (held_reset_out_n)
-  );
-
-  assign run_out = test_mode | delay2;
+  // shifting through the scan chain can never reset the design.
+  assign reset_out_n      = test_mode ? reset_in_n : stage2;
+  assign held_reset_out_n = test_mode ? reset_in_n : stage2 | held;
+  assign run_out          = test_mode | delay2;
 
 endmodule

@@ -69,8 +69,7 @@ module tcd_ring
   // Core reset and acknowledge. rst_async_n is the core reset asserted at
   // once, two clk edges ahead of rst_n, and released with it. It clears the
   // ready synchronizer, so the ring side refuses every update from the
-  // moment the core reset is asserted; the release of rst_n passes both
-  // stages.
+  // moment the core reset is asserted, and its release passes both stages.
   logic core_ready_reset_n;
 
   assign core_ready_reset_n = ring_reset_n & rst_async_n;
@@ -78,7 +77,7 @@ module tcd_ring
   tcd_sync u_core_ready_sync (
     .clk   (ring_clk),
     .rst_n (core_ready_reset_n),
-    .d     (rst_n),
+    .d     (rst_async_n),
     .q     (core_ready)
   );
 

@@ -92,13 +92,13 @@ reason = "the ring reset asserts asynchronously and is released through its own 
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the core reset clears its synchronizer's first stages, the decision ports' gate and the ring side's ready at once; the core's registers take its held reset, asserted and released by a register of clk, and the window SRAMs' clock gates are closed from the edge at which it asserts to the second edge after its release, so that the reset changes no SRAM input near an edge that clocks the SRAM (tb/reset_memory)"
+reason = "the core reset clears its synchronizer's two stages, and through the second the decision ports' gates and the ring side's ready, at once; the core's registers take its held reset, asserted and released by registers of clk, and the window SRAMs' clock gates are closed from the edge at which it asserts to the second edge after its release, so that the reset changes no SRAM input near an edge that clocks the SRAM (tb/reset_memory)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_reset_sync.stage2"]
 modes  = ["func"]
-reason = "the core reset, asserted at once, clears the ring side's ready synchronizer, whose release passes both of its stages"
+reason = "the core reset's second stage clears the ring side's ready synchronizer at once and is its input, so that the ring refuses updates from the moment rst_n falls and learns of the release through both stages"
 
 [[crossing]]
 scheme = "other"
@@ -117,11 +117,10 @@ modes  = ["func"]
 reason = "toggle handshake between ring_clk and clk, two stages on each side"
 
 [[crossing]]
-scheme   = "synchroniser"
-from     = ["u_ring.u_ring_reset_sync.stage2", "u_reset_sync.held"]
-gated_by = ["u_reset_sync.stage2"]
-modes    = ["func"]
-reason   = "each side learns that the other is out of reset through its own synchronizer; the core reset's second stage also clears the ring side's ready synchronizer at once, so that no update is taken once the core reset is asserted"
+scheme = "synchroniser"
+from   = ["u_ring.u_ring_reset_sync.stage2"]
+modes  = ["func"]
+reason = "the core side learns that the ring is out of reset through its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"

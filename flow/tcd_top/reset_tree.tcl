@@ -2,15 +2,15 @@
 # reset_tree.tcl : buffer trees of the synchronized resets
 # ----------------------------------------------------------------------------
 
-# Each synchronized reset leaves its last register through the test bypass mux
-# and reaches every register of its domain. Left to the placement's repair,
+# Each synchronized reset leaves its registers through the test bypass and
+# reaches every register of its domain. Left to the placement's repair,
 # the core reset's 3,232 loads got eleven levels of sg13g2_buf_1, 6.2 ns of
 # data path, and missed recovery by 1.8 ns after the tree (top-22, top-23).
 # Here each reset gets a tree of its own after global placement: its loads
 # are split in halves along the longer side of their box until at most
 # TCD_RESET_FANOUT remain in a group, each group gets a buffer at its
 # centre, and the buffers are grouped again the same way, up to one root
-# buffer beside the mux. The nets are then held from repair.
+# buffer beside the root net's driver. The nets are then held from repair.
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
 set ::reset_fanout [expr {int($::env(TCD_RESET_FANOUT))}]
@@ -65,17 +65,58 @@ proc reset_buffer {name master x y} {
   return $inst
 }
 
+# Loads behind a net, counted through buffers
+proc reset_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      incr count [reset_count [[$inst findITerm X] getNet]]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The reset's root is the net of most loads within three gates of its
+# register, through the test bypass and whatever synthesis made of it
+proc reset_root {stage} {
+  set best  "NULL"
+  set most  0
+  set nets  [list [[$stage findITerm Q] getNet]]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[$inst findITerm CLK] ne "NULL" || [string match sg13g2_buf* $name]} continue
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          set count [reset_count [$output getNet]]
+          if {$count > $most} {
+            set best [$output getNet]
+            set most $count
+          }
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $best
+}
+
 proc reset_tree {prefix stage_name} {
   set block [ord::get_db_block]
   set stage [$block findInst $stage_name]
   if {$stage eq "NULL"} { error "reset_tree: no register $stage_name" }
-  set stage_net [[$stage findITerm Q] getNet]
-  set mux ""
-  foreach iterm [$stage_net getITerms] {
-    if {[string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} { set mux [$iterm getInst] }
-  }
-  if {$mux eq ""} { error "reset_tree: $stage_name drives no bypass mux" }
-  set root_net [[$mux findITerm X] getNet]
+  set root_net [reset_root $stage]
+  if {$root_net eq "NULL"} { error "reset_tree: $stage_name drives no gate" }
+  set driver [[$root_net getFirstOutput] getInst]
 
   set ::reset_old_buffers {}
   set loads [reset_loads $root_net]
@@ -124,9 +165,9 @@ proc reset_tree {prefix stage_name} {
     incr level
   }
 
-  # The root buffer beside the mux drives the last group
-  lassign [$mux getLocation] mux_x mux_y
-  set root [reset_buffer "${prefix}_root" $::reset_root $mux_x $mux_y]
+  # The root buffer beside the driver drives the last group
+  lassign [$driver getLocation] driver_x driver_y
+  set root [reset_buffer "${prefix}_root" $::reset_root $driver_x $driver_y]
   [$root findITerm A] connect $root_net
   set root_out [[$root findITerm X] getNet]
   foreach item $items { [lindex $item 2] connect $root_out }

@@ -42,22 +42,3 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input  [31:0] A_BIST_BM
 );
 endmodule
-
-// Ports only, since the core reset's synchronizer lies outside the proof
-(* blackbox *)
-module sg13g2_mux2_1 (
-  output X,
-  input  A0,
-  input  A1,
-  input  S
-);
-endmodule
-
-(* blackbox *)
-module sg13g2_dfrbpq_1 (
-  output Q,
-  input  CLK,
-  input  D,
-  input  RESET_B
-);
-endmodule
