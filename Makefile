@@ -14,6 +14,7 @@ include flow/eco.mk
 include model/model.mk
 include tb/scan/scan.mk
 include tb/ring_reset/ring_reset.mk
+include tb/reset_memory/reset_memory.mk
 
 # ============================================================================
 # Test command of the README, run by CI

@@ -197,6 +197,10 @@ top-32q6   tcd_top   acs-loop-4 RTL, top-29's views,   -10.05    -3180.81  ..   
 top-32q7   tcd_top   q6 with the second placement      -0.97     -50.71    ..        ..                     ..                ..                       top-32.rst
                      stopped at overflow 0.20
 top-32q8   tcd_top   same, stopped at 0.23             -1.14     -31.59    ..        ..                     ..                ..                       top-32.rst
+top-33a    tcd_top   tree, held reset, kit cell stage  -0.28     ..        +0.046    ..                     ..                ..                       top-33.rst
+top-33a    tcd_top   same, global route                -0.68     ..        -0.313    0                      ..                ..                       top-33.rst
+top-33b    tcd_top   tree, held reset as committed     -0.61     ..        +0.049    ..                     ..                ..                       top-33.rst
+top-33b    tcd_top   same, global route                -0.91     ..        -0.372    0                      ..                ..                       top-33.rst
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
@@ -206,7 +210,8 @@ the channel between tiles 2 and 3 cleared above its foot (top-27.rst). ``tile-19
 shows the tile at its 58% start by register bank (``make tile-place-picture``), and
 ``tile-22_place.png`` the kept placement of tile-22 the same way, and
 ``tile-23_place.png`` the square tile s3 of tile-23 (the same script on its
-scratch database). Routed pictures:
+scratch database). ``top-33_place.png`` shows top-33's run b placed by group (``make
+place-picture RUN=top-33``). Routed pictures:
 ``tile-10_final.png``, ``tile-15_final.png`` (the rebuilt tile of signoff-4, its pin block at the east end of the south edge), ``top-12_final.png`` and ``top-20_final.png`` (the first clean route of the current top; ``make pictures``). The
 sign-off runs are in ``signoff-1.rst``, and the flat timing and clock skew
 of their levels in ``flat-1.rst``. ``top-13_place.png`` and ``top-14_place.png``
@@ -247,4 +252,9 @@ Run                                          Result                             
                                              (bar 14)
 ``--only mutants`` on tcd_top, better tests  28 of 30 caught, 1 proved equivalent; 20 of 20 control      mutants.rst
 four-state Icarus run                        no unknown control output after reset (1,029 decisions)     bench.rst
+``tb/ring_reset`` on the RTL before and      45 of 51 cases fail before (updates taken after rst_n       reset-1.rst
+after RTL change 7                           fell); 51 of 51 pass after
+``make reset-memory`` on tree databases      monitor fires at 12 of 36 offsets before; after, only the   reset-1.rst
+before and after RTL change 7                data pins' hold (-0.030 ns) at every offset, 4 trials
+                                             missing: FAIL
 ===========================================  ==========================================================  ============

@@ -495,3 +495,25 @@ Both were run on their own, one thread each, beside the layout runs.
 ``make mutant-proofs`` and ``make mutant-proof-case`` now take one more proof
 each. The survivor of the earlier draw with the same number (a bit of
 ``below_next``, section 4) is not in this draw; its test stays in the bench.
+
+6 The top's draw on the RTL of reset-1
+======================================
+
+The held core reset, the memories' run flag and the gates on the decision
+ports (reset-1.rst) gave a new draw again. ``signoff run --only mutants``
+on that RTL passed: 29 of 30 caught, 2 of them by a hang, 1 replaced by the
+check's own proof of equivalence, and control 20 of 20 (2 by a hang), with
+one survivor::
+
+    PASS  mutants      2 of 2 items passed, 458 s
+            note: survivor 24 (all): rtl/tcd_pkg.sv:141: u_tile1.u_bm1d.g_sample_term[0].u_sample_term.q[40] stuck at 0 in '{TERM_WIDTH{double & symbol[2]}} & terms[3]', in the logic of u_tile1.u_bm1d.g_state[2].g_origin[0].g_subset[0].g_part[0].part_left ...
+
+It is the mutant of section 5 under a new number, and ``make
+mutant-proofs`` proves it equivalent as ``sample_term_slice_a``; ``make
+mutant-proof-case`` failed its three cases at their steps, as it must.
+Three mutants of the draw lie in the new logic, and each was caught: the
+memories' run flag inverted (17) by ``test=reset_window,case=drop``, and the
+decision port gate of pair 1 stuck at 1 (12) and ``decision_valid``'s gate
+stuck at 0 (103) by ``test=reset_coef_read``. The ring reset bench
+(``tb/ring_reset``) is not one of the sign-off command's benches and does
+not count here.

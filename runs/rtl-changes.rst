@@ -65,4 +65,16 @@ Order  Reason                                                   Change
                                                                 without ABC's buffers. Bench 16 of 16, coverage and mutants
                                                                 pass, the new draw's survivor proved equivalent
                                                                 (acs-loop-4). The top is to be built again, the tile is not.
+7      An update at the first or second ring_clk edge after     ``tcd_ring`` clears its ready synchronizer with the core reset
+       rst_n falls was taken (response ready 1, busy 1,         asserted at once (``rst_async_n``) as well as with its own. A
+       refused 0) and then dropped, against sections 3.4 and    new synchronizer, ``tcd_core_reset``, gives that reset to the
+       5.1 of the interface specification: the ring side saw    ring and to gates on the decision ports, a held reset that
+       the core reset only through its two-stage ready          asserts at the third clk edge after rst_n falls to every other
+       synchronizer (``tb/ring_reset`` fails 45 of 51 cases on  register of the core and to the tiles, and a run flag that
+       the earlier RTL). A core reset cleared the engine's and  stops the SRAMs' clocks from that edge to the second edge
+       the window's registers between clk edges while the       after the release. Both resets are released at the second edge
+       window SRAMs stayed clocked, so their select, write,     after rst_n rises, as before. Bench 16 of 16, the four-state
+       address and data inputs could change inside the SRAMs'   run, coverage and mutants pass, and ``tb/ring_reset`` passes
+       setup and hold window, against section 5.1 (reset-1).    51 of 51 (reset-1). The top is built again (top-33), the tile
+                                                                is not.
 =====  =======================================================  ==============================================================

@@ -37,14 +37,29 @@ tile must run uninterrupted to its end (runs/tile-24.rst); a square tile of the 
 still, but in the corner floorplan that it needs the ACS loop places 0.9
 ns worse (runs/tile-23.rst, runs/top-31.rst). The top, with a buffer tree for
 each reset and the channel between the south tiles kept for the pins'
-wires, routes globally with no overflow; its loop misses by 0.46 ns after
-the tree and 0.96 ns at global routing, against 1.15 and 1.67 ns for the
-frozen design (runs/top-27.rst); its detailed route had 254 faults after
-14 passes, at the hub's ends of the crossings to the pin blocks, and had
-not converged. The room of smaller tiles does not help the loop: each
-pair's candidate registers follow their pin block, so a taller strip
-lengthens the loop (runs/top-32.rst). Neither level of the redesign has been
-through `signoff`: the gates before routing are not all met, and every
+wires, routes globally with no overflow (runs/top-33.rst). There setup
+misses at slow by 0.91 ns on the ACS loop, by 0.62 ns in the LMS engine's
+step and by 0.04 ns at the candidate registers, and hold misses by 0.37 ns
+at slow and 0.17 ns at fast at the window SRAMs' data pins, which the flow
+does not repair at that stage. A detailed route of an earlier placement
+had 254 faults after 14 passes, at the hub's ends of the crossings to the
+pin blocks, and had not converged (runs/top-27.rst). The room of smaller
+tiles does not help the loop: each pair's candidate registers follow their
+pin block, so a taller strip lengthens the loop (runs/top-32.rst).
+
+The core reset clears the decision ports and the ring side's `ready` as
+soon as `rst_n` falls, so that the ring takes no update once the reset is
+asserted, and clears the core's registers at the third `clk` edge after
+it. The window SRAMs are not clocked from that edge to the second edge
+after the release, so that a core reset changes no SRAM input near an
+edge that clocks it and the SRAMs keep their contents (the interface
+specification, section 5.1; runs/reset-1.rst). On the globally routed top
+the sign-off command's checks that need no detailed route pass: the early
+run's constraints and exceptions, size, placement, macros, and, on a copy
+with the final stage's net names and supply connections, structure,
+crossings, grid, equivalence with the synthesized netlist and with the RTL,
+and every bench run on both netlists from random starts (runs/top-33.rst). Neither level of the redesign has been through a whole
+run of `signoff`: the gates before routing are not all met, and every
 open item is in signoff/pending. The figures below, and the hand-off
 views, are those of the frozen design (release 1.0 and its repair round
 eco-6), which `make` no longer builds.
@@ -118,8 +133,8 @@ current repair round (eco-6), which differ from signoff-6 by at most
 | Throughput | 1 symbol per enabled cycle | 1.000 | bench `+case=workload` (signoff-4) |
 | Decisions bit-exact to the reference model | every decision | every decision of the case runs, on RTL and on the final netlists of the tile and the top | bench, gatesim (signoff-4, signoff-7) |
 | Setup at slow corner, tile | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.10 ns at placement; -0.70 ns inside and -0.50 ns at the output budget at sign-off | tile-15, signoff-4 |
-| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop) | top-19, top-20, signoff-7 |
-| Hold at slow and fast corners | met | tile +0.051 ns; top +0.108 ns at slow, +0.060 ns at typical, +0.026 ns at fast, in both modes | signoff-4, signoff-7 |
+| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop); the redesign, not signed off: -0.91 ns at global route (ACS loop) | top-19, top-20, signoff-7, top-33 |
+| Hold at slow and fast corners | met | tile +0.051 ns; top +0.108 ns at slow, +0.060 ns at typical, +0.026 ns at fast, in both modes; the redesign, not signed off: -0.372 ns at slow and -0.169 ns at fast at global route, at the SRAMs' data pins | signoff-4, signoff-7, top-33 |
 | Tile utilization | 58% at start | 50.6% at start on a 537.60 x 861.84 um tile; 58% did not route on Metal2 to Metal4 | tile-15, tile-16 |
 | Tile outline | at most 427,000 um2 | 463,325 um2 | signoff-4 |
 | Die outline | at most 3,195,000 um2, 1.59 to 1.61 | 2,259.84 x 1,413.72 um (3,194,781 um2), 1.5985 | signoff-7 |
@@ -143,9 +158,10 @@ The test command, which CI runs, is:
     make test
 
 It runs the bench of both levels with `signoff run --only lock,design,bench`,
-the coverage and mutant checks of both levels, the equivalence proofs of the
-tile's two surviving mutants with their failing case, the four-state Icarus
-run, the tile's flow through global placement with its constraint checks,
+the ring reset bench (`tb/ring_reset`, updates around each reset refused
+and the release timed at the ports), the coverage and mutant checks of
+both levels, the equivalence proofs of the tile's surviving mutants with
+their failing cases, the four-state Icarus run, the tile's flow through global placement with its constraint checks,
 `signoff run --early` on both levels, and the floorplan check with its
 deliberately bad input. The checks run side by side (`make -j 12`).
 
@@ -164,6 +180,13 @@ runs/eco-3.rst, runs/antenna-1.rst), `make release` (the release bars on both le
 after `make signoff`), `make cases`
 (regenerate the bench cases from the model) and `make model-check` (model
 self-checks; the committed cases must equal a fresh generation).
+
+The repair round's scripts (`flow/eco.mk` and `flow/common/eco*.tcl`) built
+eco-6 on the frozen top at commit a1e203e, from which `make signoff`
+rebuilds it. The redesign has no routed database for them yet, and CI does
+not run them. `make reset-memory` runs the gate-level simulation with
+delays of a core reset in the engine's capture phase on a database of the
+top's flow (`tb/reset_memory`, runs/reset-1.rst), outside CI.
 
 The project's own scripts stand in for what the sign-off command does not
 measure: `scripts/flat_timing.tcl` (timing of the whole hierarchy from each
@@ -238,7 +261,42 @@ recorded run that feeds it a bad input and must fail.
   earlier at synthesis (runs/acs-loop-4.rst); one placement of that top
   misses by 0.64 ns after the tree and 0.88 ns at global routing, and the
   decisions' crossing to the tiles keeps +0.11 ns there against +0.44 ns
-  before (runs/top-32.rst).
+  before (runs/top-32.rst). Two placements of the top with the held core
+  reset miss by 0.16 and 0.48 ns after the tree and 0.58 and 0.91 ns at
+  global routing (runs/top-33.rst).
+- At global routing the LMS engine's step, from the sequence register
+  through the accumulator select, the step and its saturation, misses by
+  0.68 and 0.62 ns in the two placements of top-33 (runs/top-33.rst).
+- The redesigned top misses hold at the window SRAMs' data pins, whose
+  library hold is 0.89 ns at slow: -0.372 ns at slow and -0.169 ns at fast
+  at global routing, in both modes, and -0.256 ns and -0.155 ns in the
+  flat timing of the tree databases with pin loads alone; on the other
+  placement of top-33 the flat timing read -0.425 ns and -0.186 ns there,
+  and on top-29's -0.452 ns and -0.197 ns (runs/top-33.rst,
+  runs/top-27.rst). The flow repairs hold only after the tree, where the
+  placement estimate meets it. The frozen design met hold after its repair
+  round on the routed database, which the redesign has not had.
+- The core's registers clear at the third `clk` edge after `rst_n` falls,
+  so `clk` must run while `rst_n` is low, and the core goes on for two
+  cycles after the fall, with its decision ports already cleared. That a
+  core reset keeps the SRAM contents rests on the memories' run flag and
+  on registers of `clk`, which no path of the sign-off timer covers, since
+  it does not time through a register's clear. The gate-level simulation
+  with delays (`make reset-memory`) fires at 12 of 36 reset offsets on the
+  design before the change; on the committed design no pin that the reset
+  drives fires, but the run fails, since every trial meets the data pins'
+  hold miss (-0.030 ns against the model's 1.0 ns window) and four trials
+  did not run. It uses a tree database's placement estimate and the tiles
+  from RTL without delays, and Icarus does not evaluate the SRAM model's
+  own timing checks, so the bench applies their windows itself
+  (runs/reset-1.rst).
+- The ring reset bench is a simulation of the RTL without delays, so it
+  cannot show a reset edge that meets a clock edge; its reset edges are
+  kept at least 0.2 ns from every clock edge.
+- The held core reset is the OR of the synchronizer's second stage and its
+  copy three registers later. A pulse of `rst_n` shorter than about two
+  `clk` cycles, below the specification's minimum of 32, can make it
+  glitch; no bench applies one (runs/reset-1.rst).
 - The redesigned tile at its 58% start routes globally with no overflow
   only with Metal3 given in full: at an adjustment of 0.05 the kept
   placement of tile-22 overflows 47 gcell edges, and at 0.15 the router
@@ -297,8 +355,8 @@ recorded run that feeds it a bad input and must fail.
 - The top's mutant draw follows the RTL. On the RTL before acs-loop-4 its
   survivor 22 was caught by one near-tie in a fixed stream of the `window`
   case, which a change to that case can lose; on the current RTL the draw's
-  survivor 22 is another mutant, proved equivalent by `make mutant-proofs`
-  (runs/mutants.rst, sections 4 and 5).
+  survivor 24 is another mutant, proved equivalent by `make mutant-proofs`
+  (runs/mutants.rst, sections 4 to 6).
 - The top's placement rests on a divergence check: in three of five runs
   its second global placement reported a divergence after its last timing
   round and went back to its step of least wire (overflow 0.216), and
