@@ -14,3 +14,10 @@ set_input_delay {*}$at_clk 0.0 [get_ports scan_en]
 # gates that drove long wires at 0.9 to 1.8 ns of slew on the worst paths of
 # both levels. Sign-off keeps the library's limit.
 set_max_transition 0.75 [current_design]
+
+# Hold into the SRAMs is repaired to 0.30 ns beyond the Liberty's times. The
+# SRAM's simulation model checks every input against a window of 1.0 ns,
+# where the Liberty holds A_DIN for 0.73 to 0.89 ns at slow, so a path that
+# meets the Liberty alone can fail the model's check in a gate-level run.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist"] -filter "direction == input && name == A_CLK"]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + 0.30}] $sram_clock_pins

@@ -185,10 +185,12 @@ export TCD_BALANCE_ROUNDS     = 3
 
 export PRE_GLOBAL_ROUTE_TCL = $(TCD_FLOW)/tcd_top/global_route.tcl
 
-# No repair at global routing: its resized cells sent the tile's incremental
-# global route over capacity (GRT-0232, tile-9), where the full route had no
-# overflow. Setup is repaired after the tree.
+# No setup repair at global routing: its resized cells sent the tile's
+# incremental global route over capacity (GRT-0232, tile-9), where the full
+# route had no overflow. Setup is repaired after the tree, and hold again on
+# the routed wires (hold_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TCD_FLOW)/tcd_top/hold_repair.tcl
 
 # Nets that share a name with an instance are renamed before the final
 # netlist and parasitics are written (final_names.tcl).
