@@ -16,6 +16,8 @@ TRIPLE = re.compile(r"(-?[0-9.]+)::(-?[0-9.]+)")
 NUMBER = re.compile(r"-?[0-9]+\.[0-9]+")
 BUS_ARC = re.compile(r"^\s*\(IOPATH (\S+) (\w+)\[\d+\] (.*)\)$")
 WIRE = re.compile(r"^\s*\(INTERCONNECT \S+ \S+ (.*)\)$")
+WIRE_END = re.compile(r"^\s*\(INTERCONNECT \S+ (\S+)/[^/\s]+ ")
+DIODE = re.compile(r"^\s*sg13g2_antennanp\s+(\S+)\s*\(", re.MULTILINE)
 
 
 def fail(message):
@@ -89,9 +91,13 @@ def main():
     # anyway. The tiles run from their RTL without delays, so their arcs go.
     # Icarus rejects a bit index on an IOPATH port, so the macro's read arcs
     # are merged into one for the bus, with the largest value of each field.
-    # A wire delay under half a picosecond would round to nothing.
+    # A wire delay under half a picosecond would round to nothing. An
+    # antenna diode has no arc, and Icarus cannot insert a wire from a top
+    # port to one ("Could not insert intermodpath"), so wires to diodes go.
+    diodes = set(DIODE.findall(netlist))
     kept = []
-    counts = {"checks": 0, "conditions": 0, "tile cells": 0, "bus arcs": 0, "null wires": 0}
+    counts = {"checks": 0, "conditions": 0, "tile cells": 0, "bus arcs": 0, "null wires": 0,
+              "diode wires": 0}
     lines = iter(sdf.split("\n"))
     for line in lines:
         text = line.strip()
@@ -128,6 +134,10 @@ def main():
             else:
                 kept.append({"ports": bus.group(1, 2), "values": values})
             counts["bus arcs"] += 1
+            continue
+        end = WIRE_END.match(line)
+        if end and end.group(1) in diodes:
+            counts["diode wires"] += 1
             continue
         wire = WIRE.match(line)
         if wire and all(abs(float(v)) < 0.0005 for v in NUMBER.findall(wire.group(1))):

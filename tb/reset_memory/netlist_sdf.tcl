@@ -81,9 +81,15 @@ if {$database} {
   }
   puts "netlist: $renamed nets renamed that shared a name with an instance"
 
+  # Wires from the global route where the database holds one
   source [require_file [setting FLOW_HOME]/platforms/ihp-sg13g2/setRC.tcl]
-  estimate_parasitics -placement
-  set wires "placement estimate"
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set wires "global route estimate"
+  } else {
+    estimate_parasitics -placement
+    set wires "placement estimate"
+  }
 } else {
   read_verilog $source
   if {![link_design tcd_top]} { cannot_run "tcd_top does not link" }

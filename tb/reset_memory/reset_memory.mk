@@ -5,7 +5,7 @@
 RESET_MEMORY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RESET_MEMORY_WORK ?= $(RESET_MEMORY_ROOT)/build/tb/reset_memory
 
-RESET_MEMORY_DB     ?= $(RESET_MEMORY_ROOT)/build/flow/tcd_top/results/ihp-sg13g2/tcd_top/base/4_cts.odb
+RESET_MEMORY_DB     ?= $(RESET_MEMORY_ROOT)/build/flow/tcd_top/results/ihp-sg13g2/tcd_top/base/5_1_grt.odb
 RESET_MEMORY_CORNER ?= slow
 RESET_MEMORY_JOBS   ?= 4
 

@@ -95,6 +95,9 @@ iverilog -g2012 -gspecify -ginterconnect -Tmax -I "$work" -s reset_memory -o "$w
 # Simulation
 # ============================================================================
 
+echo "reset-memory: Icarus evaluates no timing check, so sram_monitor.sv applies the macro model's checks"
+echo "reset-memory: the tiles run from their RTL without delays"
+
 # The offsets are dealt out in turn, so that every process gets early and
 # late ones. Each process annotates the whole SDF first, which takes minutes.
 logs=()

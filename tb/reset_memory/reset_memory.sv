@@ -338,6 +338,7 @@ module reset_memory;
     realtime     fall;
     realtime     edge_time;
     realtime     snapshot;
+    int          cycles;
     logic [31:0] expected [MACROS][WORDS];
     bit          undefined [MACROS][WORDS];
     int          word_due;
@@ -347,7 +348,11 @@ module reset_memory;
     string       words;
 
     // From FROZEN through PRIME to CAPTURE
-    for (int cycle = 0; cycle < CAPTURE_LIMIT && !capture_seen; cycle++) @(posedge clk);
+    cycles = 0;
+    while (!capture_seen && cycles < CAPTURE_LIMIT) begin
+      @(posedge clk or posedge capture_seen);
+      if (!capture_seen) cycles++;
+    end
     if (!capture_seen) fail($sformatf("trial %0d: no capture after SET_FREEZE 0", trial));
 
     // The fall comes offset ns before the clk edge that writes the target
@@ -474,8 +479,10 @@ module reset_memory;
       measured[macro]         = 1'b0;
     end
 
+    $display("RESET-MEMORY NOTE Icarus evaluates no timing check, so the monitors apply the macro model's setup, hold and width checks");
+    $display("RESET-MEMORY NOTE the tiles run from their RTL without delays");
     $sdf_annotate(sdf, dut);
-    $display("RESET-MEMORY SDF %s annotated at %0.3f ns", sdf, $realtime);
+    $display("RESET-MEMORY SDF %s given to $sdf_annotate at %0.3f ns", sdf, $realtime);
     $fflush;
     -> memory_load;
 
