@@ -201,6 +201,10 @@ top-33a    tcd_top   tree, held reset, kit cell stage  -0.28     ..        +0.04
 top-33a    tcd_top   same, global route                -0.68     ..        -0.313    0                      ..                ..                       top-33.rst
 top-33b    tcd_top   tree, held reset as committed     -0.61     ..        +0.049    ..                     ..                ..                       top-33.rst
 top-33b    tcd_top   same, global route                -0.91     ..        -0.372    0                      ..                ..                       top-33.rst
+top-33b    tcd_top   same, read from the database      -0.92     ..        -0.062    0                      ..                ..                       top-34.rst
+top-34c    tcd_top   tree and global route again,      -0.91     ..        +0.163    0                      ..                ..                       top-34.rst
+                     hold repaired on its wires
+top-34d    tcd_top   same flow from an empty folder    -0.91     ..        +0.163    0                      ..                ..                       top-34.rst
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
@@ -257,4 +261,7 @@ after RTL change 7                           fell); 51 of 51 pass after
 ``make reset-memory`` on tree databases      monitor fires at 12 of 36 offsets before; after, only the   reset-1.rst
 before and after RTL change 7                data pins' hold (-0.030 ns) at every offset, 4 trials
                                              missing: FAIL
+``make reset-memory`` on top-34's global     quiet at all 36 offsets, contents kept: PASS; the "before"  reset-1.rst
+route, ``make reset-memory-case`` on the     tree fires at 12 of 36 with 7 content faults
+"before" tree
 ===========================================  ==========================================================  ============

@@ -7,7 +7,8 @@ Reset-1: the core reset at the ring and at the window SRAMs
 ===========================================================
 
 Stage: RTL change 7 (rtl-changes.rst), its benches, and the top's flow
-built again on it (top-33). The earlier RTL is that of commit b9b73d8.
+built again on it (top-33, and top-34 with hold repaired again at global
+routing). The earlier RTL is that of commit b9b73d8.
 
 1 The ring took an update after rst_n fell
 ------------------------------------------
@@ -89,46 +90,59 @@ so the flow roots the reset's buffer tree at the net of most loads within
 three gates of the register (``reset_tree.tcl``).
 
 The gate-level bench (``tb/reset_memory``, ``make reset-memory``) writes a
-netlist and an SDF from a tree database at slow with the placement's wire
-estimate, simulates it in Icarus with the tiles from RTL, starts the
-engine's capture through the ring, and drops ``rst_n`` 0.1 to 7.1 ns before
-an enabled edge in 36 trials. Icarus evaluates no timing check, so a
-monitor at each SRAM applies the model's setup, hold and width checks (1.0
-ns) to the pins as the netlist drives them. The following table gives the
-two runs.
+netlist and an SDF from a database of the top's flow at slow, simulates it
+in Icarus with the tiles from RTL, starts the engine's capture through the
+ring, and drops ``rst_n`` 0.1 to 7.1 ns before an enabled edge in 36
+trials. Icarus evaluates no timing check, so a monitor at each SRAM applies
+the model's setup, hold and width checks (1.0 ns) to the pins as the
+netlist drives them, and the words near each fall are read back after the
+release. The following table gives the runs.
 
-========================  ===============================================  ==============================================
-Database                  Monitor                                          Contents
-========================  ===============================================  ==============================================
-"before" tree (b9b73d8)   fired at 12 of 36 offsets (0.1 to 1.1 ns and     one trial with a word changed that no clean
-                          5.9 to 7.1 ns), on ``A_MEN``, ``A_WEN``,         write explains
-                          ``A_REN``, ``A_ADDR`` and ``A_DIN``, worst hold
-                          margin -1.000 ns on ``A_DIN[4]`` of SRAM 0
-run b tree (c87e78c)      fired in each of 32 completed trials, only on    kept in all 32 completed trials
-                          ``A_DIN`` hold of SRAM 2, by -0.030 ns at every
-                          offset and at capture edges before the fall too
-========================  ===============================================  ==============================================
+==========================  =======================================  ================================================  ==========================
+Database                    Wires                                    Monitor                                           Contents
+==========================  =======================================  ================================================  ==========================
+"before" tree (b9b73d8)     placement estimate                       fired at 12 of 36 offsets (0.1 to 1.1 ns and      7 faults, words that no
+                                                                     5.9 to 7.1 ns), on ``A_MEN``, ``A_WEN``,          clean write explains
+                                                                     ``A_REN``, ``A_ADDR`` and ``A_DIN``, all from
+                                                                     the fall on, worst hold margin -1.000 ns on
+                                                                     ``A_DIN[4]`` of SRAM 0
+top-33 run b tree           placement estimate                       fired at 35 of 36 offsets, only on ``A_DIN[0]``   kept in all 36 trials
+(c87e78c)                                                            of SRAM 2, by -0.030 ns, at 125 capture edges
+                                                                     before the fall as well
+top-34 run c global route   global route estimate from the database  quiet at all 36 offsets: ``RESET-MEMORY PASS``    kept in all 36 trials
+(committed flow)
+==========================  =======================================  ================================================  ==========================
 
-The first run shows the fault. In the second every firing is the same
--0.030 ns hold margin at the data pins, at ordinary capture edges, whatever
-the offset: it is the SRAM data pins' hold miss that timing reads at global
-routing (top-33), checked here against the model's 1.0 ns where the
-SRAM's Liberty has 0.89 ns and the timer read +0.056 ns after the tree. No
-pin fired that the reset drives. The second run is nevertheless a failure
-of the bench, ``RESET-MEMORY FAIL``: the data pins' hold misses, and one of
-its four simulations ended at trial 24 with "capture seen too late", so
-four trials did not run. The run does not show that the mend meets the
-checks, and stands as a miss until the hold at the data pins is repaired
-and the bench completes every trial.
+The first run shows the fault, and ``make reset-memory-case`` checks that
+it still fires there. In the second every firing was the same -0.030 ns
+hold margin at the data pins at ordinary capture edges, whatever the
+offset, against the model's 1.0 ns where the SRAM's Liberty has 0.73 to
+0.89 ns at slow and the timer read +0.033 ns. No pin that the reset drives
+fired. The flow now keeps every SRAM input 0.30 ns beyond the Liberty's
+hold and repairs hold again on the global route's wires (top-34.rst), and
+on that database the bench passes::
+
+    RESET-MEMORY PASS 36 offsets, no setup, hold or width violation, window contents kept
+
+Each simulation annotates the SDF without an ``SDF ERROR`` or ``SDF
+WARNING``, and each SRAM's clock arrives within the bench's tolerance of
+the timer's (3.59 to 3.71 ns from the ``clk`` port). Wires into the
+antenna diodes are left out of the SDF, since a diode has no arc and
+Icarus could not insert a wire from a top port to one (``VPI error: Could
+not insert intermodpath``, eight a simulation in a first try); the bench
+now fails on any such line. The "before" database has no global route, so
+the runs before and after the mend differ in their wire estimate as well
+as in the design.
 
 3 Checks
 --------
 
 On RTL change 7: the bench, 16 of 16 items; the four-state run (1,028
 decisions); coverage; mutants, 29 of 30 and 20 of 20 (mutants.rst, section
-6); the mutant proofs and their failing cases. On top-33's globally routed
-database, the sign-off command's structure, crossings, equiv, rtl, size,
-placement, macros, grid, gatesim and early checks (top-33.rst). The crossing check
+6); the mutant proofs and their failing cases. On the globally routed
+databases of top-33 and top-34, the sign-off command's structure,
+crossings, equiv, rtl, size, placement, macros, grid, gatesim and early
+checks (top-33.rst, top-34.rst). The crossing check
 traces no path from ``rst_n`` to an SRAM, since the clears stop it, so the
 configuration states the core reset's way into the SRAMs in the reason of
 its reset entry, and lists the second stage's crossing into the ring's
@@ -139,13 +153,10 @@ ready synchronizer as a reset of its own.
 
 - No path of the sign-off timer covers the held reset's clear of the
   registers that form the SRAMs' inputs, because it does not time through a
-  register's clear. The run flag does not depend on that timing; the
-  gate-level run of section 2 shows no SRAM pin driven by the reset firing
-  with the delays of one database, but is incomplete.
-- The gate-level run after the mend fails: every trial sees the data pins'
-  hold miss of -0.030 ns against the model's window, and four of 36 trials
-  did not run (a capture seen too late in one simulation). It uses the tree
-  database's placement estimate, not a routed layout's extraction.
+  register's clear. The run flag does not depend on that timing. The
+  gate-level run of section 2 shows no SRAM check failing with the delays of
+  one database at one corner (slow), with the global route's estimate, not
+  a routed layout's extraction.
 - A pulse of ``rst_n`` shorter than about two ``clk`` cycles can let the
   second stage rise at the edge at which its delayed copy falls, and the
   held reset, their OR, can then glitch. The interface specification's

@@ -137,3 +137,16 @@ What is open
 - Hold at the SRAMs' data pins in run b: -0.372 ns at slow and -0.169 ns at
   fast at global routing, with no repair at that stage.
 - No detailed route, extraction, repair round or sign-off run of this top.
+
+Correction
+----------
+
+The global routing figures above come from sessions that read the route
+guides file (``read_guides``, answered by ``GRT-0008``), not the route that
+the database holds. Read from the database, run b's hold at global routing
+is -0.062 ns at slow and -0.035 ns at fast, its LMS step -0.762 ns and its
+candidates -0.035 ns, and its loop -0.915 ns (top-34.rst). Run b's flat
+timing misses of -0.256 and -0.155 ns lie at ``scan_in[14]`` into the core
+reset synchronizer's scan data pin, and not at the SRAMs' data pins, as
+top-34's flat timing shows with the same figures; run a's were not traced
+again.

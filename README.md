@@ -37,12 +37,13 @@ tile must run uninterrupted to its end (runs/tile-24.rst); a square tile of the 
 still, but in the corner floorplan that it needs the ACS loop places 0.9
 ns worse (runs/tile-23.rst, runs/top-31.rst). The top, with a buffer tree for
 each reset and the channel between the south tiles kept for the pins'
-wires, routes globally with no overflow (runs/top-33.rst). There setup
-misses at slow by 0.91 ns on the ACS loop, by 0.62 ns in the LMS engine's
-step and by 0.04 ns at the candidate registers, and hold misses by 0.37 ns
-at slow and 0.17 ns at fast at the window SRAMs' data pins, which the flow
-does not repair at that stage. A detailed route of an earlier placement
-had 254 faults after 14 passes, at the hub's ends of the crossings to the
+wires, routes globally with no overflow, and its hold is repaired again
+on the global route's wires (runs/top-34.rst). There setup misses at slow
+by 0.91 ns on the ACS loop, by 0.80 ns in the LMS engine's step and by
+0.18 ns at the candidate registers. Hold is met at both corners (by 0.163
+ns at slow and 0.050 ns at fast), and every SRAM input keeps 0.30 ns of
+hold beyond the Liberty's for the SRAM model's wider window. A detailed
+route of an earlier placement had 254 faults after 14 passes, at the hub's ends of the crossings to the
 pin blocks, and had not converged (runs/top-27.rst). The room of smaller
 tiles does not help the loop: each pair's candidate registers follow their
 pin block, so a taller strip lengthens the loop (runs/top-32.rst).
@@ -58,7 +59,7 @@ the sign-off command's checks that need no detailed route pass: the early
 run's constraints and exceptions, size, placement, macros, and, on a copy
 with the final stage's net names and supply connections, structure,
 crossings, grid, equivalence with the synthesized netlist and with the RTL,
-and every bench run on both netlists from random starts (runs/top-33.rst). Neither level of the redesign has been through a whole
+and every bench run on both netlists from random starts (runs/top-34.rst). Neither level of the redesign has been through a whole
 run of `signoff`: the gates before routing are not all met, and every
 open item is in signoff/pending. The figures below, and the hand-off
 views, are those of the frozen design (release 1.0 and its repair round
@@ -133,8 +134,8 @@ current repair round (eco-6), which differ from signoff-6 by at most
 | Throughput | 1 symbol per enabled cycle | 1.000 | bench `+case=workload` (signoff-4) |
 | Decisions bit-exact to the reference model | every decision | every decision of the case runs, on RTL and on the final netlists of the tile and the top | bench, gatesim (signoff-4, signoff-7) |
 | Setup at slow corner, tile | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.10 ns at placement; -0.70 ns inside and -0.50 ns at the output budget at sign-off | tile-15, signoff-4 |
-| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop); the redesign, not signed off: -0.91 ns at global route (ACS loop) | top-19, top-20, signoff-7, top-33 |
-| Hold at slow and fast corners | met | tile +0.051 ns; top +0.108 ns at slow, +0.060 ns at typical, +0.026 ns at fast, in both modes; the redesign, not signed off: -0.372 ns at slow and -0.169 ns at fast at global route, at the SRAMs' data pins | signoff-4, signoff-7, top-33 |
+| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop); the redesign, not signed off: -0.91 ns at global route (ACS loop) | top-19, top-20, signoff-7, top-34 |
+| Hold at slow and fast corners | met | tile +0.051 ns; top +0.108 ns at slow, +0.060 ns at typical, +0.026 ns at fast, in both modes; the redesign, not signed off: +0.163 ns at slow and +0.050 ns at fast at global route | signoff-4, signoff-7, top-34 |
 | Tile utilization | 58% at start | 50.6% at start on a 537.60 x 861.84 um tile; 58% did not route on Metal2 to Metal4 | tile-15, tile-16 |
 | Tile outline | at most 427,000 um2 | 463,325 um2 | signoff-4 |
 | Die outline | at most 3,195,000 um2, 1.59 to 1.61 | 2,259.84 x 1,413.72 um (3,194,781 um2), 1.5985 | signoff-7 |
@@ -263,19 +264,27 @@ recorded run that feeds it a bad input and must fail.
   decisions' crossing to the tiles keeps +0.11 ns there against +0.44 ns
   before (runs/top-32.rst). Two placements of the top with the held core
   reset miss by 0.16 and 0.48 ns after the tree and 0.58 and 0.91 ns at
-  global routing (runs/top-33.rst).
+  global routing (runs/top-33.rst), and by 0.91 ns with hold repaired
+  again at global routing (runs/top-34.rst).
 - At global routing the LMS engine's step, from the sequence register
   through the accumulator select, the step and its saturation, misses by
-  0.68 and 0.62 ns in the two placements of top-33 (runs/top-33.rst).
-- The redesigned top misses hold at the window SRAMs' data pins, whose
-  library hold is 0.89 ns at slow: -0.372 ns at slow and -0.169 ns at fast
-  at global routing, in both modes, and -0.256 ns and -0.155 ns in the
-  flat timing of the tree databases with pin loads alone; on the other
-  placement of top-33 the flat timing read -0.425 ns and -0.186 ns there,
-  and on top-29's -0.452 ns and -0.197 ns (runs/top-33.rst,
-  runs/top-27.rst). The flow repairs hold only after the tree, where the
-  placement estimate meets it. The frozen design met hold after its repair
-  round on the routed database, which the redesign has not had.
+  0.80 ns (runs/top-34.rst).
+- The global routing figures of top-33 were read in scratch sessions that
+  loaded the route guides file, whose wires the timer does not estimate as
+  it does the route that the database holds (GRT-0008). Their hold figures
+  are wrong that way: top-33's run b read -0.372 ns at slow and -0.169 ns
+  at fast, and -0.062 ns and -0.035 ns from the database. Setup on the loop
+  reads the same either way (runs/top-34.rst).
+- Hold is met at global routing, but no repair round on a routed database
+  and no extraction has run on the redesign. Flat timing of the tree
+  databases with pin loads alone misses hold by 0.256 ns at slow and 0.155
+  ns at fast from `scan_in[14]` into the core reset synchronizer's scan
+  data pin, whose budget counts from the mean clock arrival of the whole
+  hierarchy, and by 0.169 ns at slow at SRAM 2's data pins without wires
+  (runs/top-34.rst).
+- `test_mode` has no buffer between its port and its twelve loads. At
+  global routing its slew is 4.06 ns at slow against the 2.51 ns limit
+  (runs/top-34.rst).
 - The core's registers clear at the third `clk` edge after `rst_n` falls,
   so `clk` must run while `rst_n` is low, and the core goes on for two
   cycles after the fall, with its decision ports already cleared. That a
@@ -283,10 +292,9 @@ recorded run that feeds it a bad input and must fail.
   on registers of `clk`, which no path of the sign-off timer covers, since
   it does not time through a register's clear. The gate-level simulation
   with delays (`make reset-memory`) fires at 12 of 36 reset offsets on the
-  design before the change; on the committed design no pin that the reset
-  drives fires, but the run fails, since every trial meets the data pins'
-  hold miss (-0.030 ns against the model's 1.0 ns window) and four trials
-  did not run. It uses a tree database's placement estimate and the tiles
+  design before the change and finds 7 words changed, and passes on the
+  committed design's global route at all 36 with the contents kept. It
+  uses one corner (slow), the global route's wire estimate and the tiles
   from RTL without delays, and Icarus does not evaluate the SRAM model's
   own timing checks, so the bench applies their windows itself
   (runs/reset-1.rst).
