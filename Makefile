@@ -14,6 +14,8 @@ include flow/eco.mk
 include model/model.mk
 include tb/scan/scan.mk
 include tb/ring_reset/ring_reset.mk
+include tb/ring_gate/ring_gate.mk
+include tb/reset_window/reset_window.mk
 include tb/reset_memory/reset_memory.mk
 
 # ============================================================================
@@ -22,7 +24,7 @@ include tb/reset_memory/reset_memory.mk
 
 # Every prerequisite writes to a folder of its own, so CI runs them side by
 # side (make -j). Each sign-off run then shares the machine with the others.
-test: bench bench-tile ring-reset coverage mutants mutant-proofs mutant-proof-case four-state ci-flow early floorplan-case
+test: bench bench-tile ring-reset ring-gate ring-gate-case reset-window reset-window-case coverage mutants mutant-proofs mutant-proof-case four-state ci-flow early floorplan-case
 
 # ============================================================================
 # Function

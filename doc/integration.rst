@@ -224,8 +224,8 @@ clocks come from one source and are timed as one domain.
 
 Each clock domain has its own active-low reset, released through a
 two-stage synchronizer inside the partition. The ring reset and the core
-reset's effect at the ports assert asynchronously, and the core's registers
-clear at the third ``clk`` edge after ``rst_n`` falls, so ``clk`` must run
+reset's effect at the decision ports assert asynchronously, and the core's
+registers clear at the 24th ``clk`` edge after ``rst_n`` falls, so ``clk`` must run
 while ``rst_n`` is low. The following table gives the minimum lengths (the
 interface specification, section 5.2).
 

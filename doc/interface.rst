@@ -21,7 +21,7 @@ Port                Dir   Width  Edge   Function
 ``sample_valid``    in    1      west   sample valid and global enable
 ``decision0..3``    out   3      east   final PAM5 decision of pair 0 to 3
 ``decision_valid``  out   1      east   decision ports hold a new decision
-``ring_clk``        in    1      west   ring clock, 20 MHz at most; it may run slower or stop
+``ring_clk``        in    1      west   ring clock, 20 MHz at most; outside a core reset it may run slower or stop
 ``ring_rst_n``      in    1      west   ring reset, active low, asynchronous
 ``ring_update``     in    1      west   ring frame strobe
 ``ring_in``         in    1      west   ring serial data in
@@ -198,12 +198,14 @@ freeze cleared in FROZEN                       the engine starts again with PRIM
 
 Each clock domain has its own reset, released through a two-stage
 synchronizer. The ring reset is asserted asynchronously. The core reset
-clears the decision ports and the ring side's ``ready`` as soon as ``rst_n``
-falls, and the core's registers at the third ``clk`` edge after it, so that
-they clear just after an edge. The window SRAMs are not clocked from that
-edge to the second edge after the release, so the reset changes none of their
-inputs near an edge that clocks them. ``clk`` must run while ``rst_n`` is
-low. In ``test_mode`` each reset comes straight from its port. The following
+clears the decision ports as soon as ``rst_n`` falls, and the core's
+registers at the 24th ``clk`` edge after it (the 25th where the fall comes
+less than 1 ns before an edge, the 23rd where it comes within a hold time
+after one), so that they clear just after an edge. The
+window SRAMs are not clocked from that edge to the second edge after the
+release, so the reset changes none of their inputs near an edge that clocks
+them. ``clk`` must run while ``rst_n`` is low. In ``test_mode`` each reset
+comes straight from its port. The following
 table gives the effect of each reset.
 
 =======================  ====================================================================
@@ -220,12 +222,40 @@ Reset                    Effect
 both                     both of the above
 =======================  ====================================================================
 
-The core reset's assertion reaches the ring side at once, so the ring side
-refuses every update from the moment ``rst_n`` falls. Its release, and the
-ring reset's assertion and release, reach the other clock's side of the ring
+The ring side learns of the core reset through a two-stage synchronizer
+of ``ring_clk``, so that its registers take the reset's assertion only just
+after a ``ring_clk`` edge. Its ``ready`` falls at the second or third
+``ring_clk`` edge after the fall of ``rst_n``, so the response of an update
+at the third edge reads ``ready`` 0 or 1, and every response from the fourth
+edge on reads 0. An update near the fall is
+judged once, by the ``ready`` that the ring side holds at its edge, and
+every later response agrees with that outcome. The following table gives
+the outcome of an update by its ``ring_clk`` edge, counted from the fall.
+
+==================  ========================================================
+Update edge         Outcome
+==================  ========================================================
+first or second     taken and then dropped, as it would be without the reset
+                    when its command can be taken
+third               refused, or taken and then dropped
+fourth and later    refused
+==================  ========================================================
+
+A refused update reads ready 0, busy 0 and refused 1, and ``done``,
+opcode and data of the last command taken stay as they were. A taken
+update reads ready 1, busy 1, refused 0 and its opcode, and every later
+response reads ``done`` 0 with that opcode until a new command is taken, and
+``busy`` 0 once ``ready`` reads 0.
+The third ``ring_clk`` edge after the fall comes at most 150 ns after it,
+and the core's registers clear at least 167 ns after it, so no update is
+taken once they are in reset. That holds for ``ring_clk`` at 18 MHz or
+more (section 5.2). At a lower rate an update at one of the first three
+edges can come after the core's registers have cleared, and is then dropped
+as well. The release of the core reset, and the ring
+reset's assertion and release, reach the other clock's side of the ring
 handshake through a two-stage synchronizer, which clears that side
-synchronously. A command is thus either carried out whole or not at all, and
-no coefficient strobe is cut short.
+synchronously. A command is thus either carried out whole or not at all,
+and no coefficient strobe is cut short.
 
 A WINDOW_READ or COEF_READ that a ring reset drops after it has begun in the
 core leaves read-back state behind. The core then holds the next command back
@@ -237,6 +267,9 @@ read returns its own word or tap.
 
 ``rst_n`` must stay low for at least 32 ``clk`` cycles and at least four
 ``ring_clk`` cycles, so that the ring side clears the command that it holds.
+From the fall of ``rst_n`` to the 24th ``clk`` edge after it, ``ring_clk``
+must run at 18 MHz or more, so that the ring side has taken ``ready`` low
+before the core's registers clear.
 ``ring_rst_n`` must stay low for at least four ``ring_clk`` cycles (200 ns),
 which covers the core's synchronizer.
 

@@ -374,10 +374,11 @@ inputs are formed without a register from the engine's and the window's
 registers, so a reset that cleared those registers between two edges could
 change them inside the SRAM's setup and hold window (1.0 ns each way). The
 core's registers therefore take the held reset of the core's synchronizer,
-which asserts at the third ``clk`` edge after ``rst_n`` falls, and each
+which asserts at the 24th ``clk`` edge after ``rst_n`` falls, and each
 SRAM's clock gate takes ``sample_valid`` and the synchronizer's run flag,
-which is low from the edge at which the held reset asserts to the second edge
-after its release. No edge that clocks an SRAM then meets an input changed
+which falls one edge before the held reset asserts and rises at the second
+edge after its release, so that no edge from the one at which the held reset
+asserts clocks an SRAM. No edge that clocks an SRAM then meets an input changed
 by the reset.
 
 4.3 Engine schedule
@@ -856,9 +857,9 @@ zero against its own clock, so that the bound starts at the pin.
 Each reset pin reaches only the two stages of its synchronizer, which it
 clears asynchronously. In ``func`` the pin's assertion must reach them
 within one core cycle. The core synchronizer's second stage clears the
-decision ports and the ring side's ``ready`` at once, and the core's
-registers take the held reset, which is launched from ``clk`` for assertion
-and release alike (section 4.2).
+decision ports at once and is the input of the ring side's ``ready``
+synchronizer, and the core's registers take the held reset, which is
+launched from ``clk`` for assertion and release alike (section 4.2).
 In ``shift`` each reset comes straight from its pin to every register, past
 the synchronizers, and the tester holds it still while the clocks run, so
 half a shift cycle bounds it.

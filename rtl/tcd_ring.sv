@@ -67,16 +67,17 @@ module tcd_ring
   );
 
   // Core reset and acknowledge. rst_async_n is the core reset asserted at
-  // once, two clk edges ahead of rst_n, and released with it. It clears the
-  // ready synchronizer, so the ring side refuses every update from the
-  // moment the core reset is asserted, and its release passes both stages.
-  logic core_ready_reset_n;
-
-  assign core_ready_reset_n = ring_reset_n & rst_async_n;
-
+  // once, 23 to 24 clk cycles ahead of the held reset that clears the core's
+  // registers (rst_n here), and released with it. The ring side learns of it
+  // through a synchronizer of its own clock, cleared by the ring reset alone,
+  // so that core_ready changes only just after a ring_clk edge, like every
+  // other input of the ring side's registers. It falls at the second or
+  // third ring_clk edge after the fall, so an update at one of the first
+  // three edges may still be taken, and is then dropped; every later update
+  // is refused, and the held reset asserts after the third edge.
   tcd_sync u_core_ready_sync (
     .clk   (ring_clk),
-    .rst_n (core_ready_reset_n),
+    .rst_n (ring_reset_n),
     .d     (rst_async_n),
     .q     (core_ready)
   );

@@ -82,13 +82,15 @@ module tcd_top
   assign enable = sample_valid;
 
   // Core reset. The registers take the held reset, which asserts at the
-  // third clk edge after rst_n falls, so that the reset clears them just
-  // after an edge, never between edges. The window memories are clocked only
-  // while memory_run is high, and it is low from the edge at which the held
-  // reset asserts to the second edge after its release, so that the reset
-  // changes no memory input near an edge that clocks the memory. The
-  // decision ports and the ring side's ready take the reset asserted at
-  // once. Both resets are released at the second edge after rst_n rises.
+  // 24th clk edge after rst_n falls, so that the reset clears them just
+  // after an edge, never between edges, and only once the ring side can
+  // take no more updates. The window memories are clocked only while
+  // memory_run is high, and it is low from the edge at which the held reset
+  // asserts to the second edge after its release, so that the reset changes
+  // no memory input near an edge that clocks the memory. The decision ports
+  // take the reset asserted at once, and the ring side's ready takes it
+  // through a synchronizer of ring_clk. Both resets are released at the
+  // second edge after rst_n rises.
   tcd_core_reset u_reset_sync (
     .clk              (clk),
     .reset_in_n       (rst_n),

@@ -517,3 +517,28 @@ decision port gate of pair 1 stuck at 1 (12) and ``decision_valid``'s gate
 stuck at 0 (103) by ``test=reset_coef_read``. The ring reset bench
 (``tb/ring_reset``) is not one of the sign-off command's benches and does
 not count here.
+
+7 The top's draw on the RTL of reset-2
+======================================
+
+The held reset's chain of 23 registers and the ring side's synchronizer
+(reset-2.rst) gave a new draw. ``signoff run --only mutants`` on that RTL
+passed: 28 of 30 caught, 1 replaced by the check's own proof of
+equivalence, and control 20 of 20, with two survivors::
+
+    PASS  mutants      2 of 2 items passed, 308 s
+            note: survivor 11 (all): rtl/tcd_core_reset.sv:48: 'waiting[HELD_EDGE-1] | stage2' stuck at 0, in the logic of u_reset_sync.held
+            note: survivor 24 (all): rtl/tcd_pkg.sv:141: u_tile1.u_bm1d.g_sample_term[0].u_sample_term.q[40] stuck at 0 ...
+
+Survivor 24 is the mutant of section 5, proved equivalent by ``make
+mutant-proofs`` as ``sample_term_slice_a``. Survivor 11 holds the register
+``held`` at 0, so the held reset asserts at the fall of ``rst_n`` with the
+second stage, as the immediate reset does. It is not equivalent: the core's
+registers then clear at the fall, and a window capture cut by the reset
+loses the words due at the 23 edges after it. No test of the sign-off
+command's bench cuts a capture and reads those words back. The project's
+window bench (``tb/reset_window``, in ``make test``) does, and ``make
+reset-window-case`` applies the mutant as ``tests/cases/held_reset_at_fall.patch``
+and requires the bench to fail on the words (276 failed checks in 3 of 3
+trials, reset-2.rst). That bench is not one of the sign-off command's
+benches and does not count in its figure.

@@ -77,4 +77,16 @@ Order  Reason                                                   Change
        address and data inputs could change inside the SRAMs'   run, coverage and mutants pass, and ``tb/ring_reset`` passes
        setup and hold window, against section 5.1 (reset-1).    51 of 51 (reset-1). The top is built again (top-33), the tile
                                                                 is not.
+8      With the ready synchronizer cleared by the core reset    ``tcd_ring`` takes ``rst_async_n`` through its ready
+       as it is asserted (RTL change 7), its output changed     synchronizer of ``ring_clk``, cleared by the ring reset alone,
+       between ``ring_clk`` edges at inputs of the ring side's  so every input of the ring side's registers changes only just
+       registers, which the core reset keeps: a fall of         after a ``ring_clk`` edge. An update at one of the first three
+       ``rst_n`` 0.24 to 2.08 ns before an update edge gave     edges after the fall may be taken, and is then dropped, and
+       responses that mixed the update's two outcomes (opcode   every later one is refused. ``tcd_core_reset`` asserts the held
+       0 or 3 as the last command taken, a completed            reset at the 24th ``clk`` edge after the fall, after the third
+       command's done and data lost), against sections 3.4      ``ring_clk`` edge at 18 MHz or more, so no update is taken once
+       and 5.1 of the interface specification (reset-2).        the core's registers are in reset; the run flag follows it. The
+                                                                bench 16 of 16, the four-state run, coverage, ``tb/ring_reset``
+                                                                72 of 72 and ``tb/ring_gate`` pass (reset-2). The top is built
+                                                                again (top-35), the tile is not.
 =====  =======================================================  ==============================================================

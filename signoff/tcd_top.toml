@@ -92,13 +92,13 @@ reason = "the ring reset asserts asynchronously and is released through its own 
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the core reset clears its synchronizer's two stages, and through the second the decision ports' gates and the ring side's ready, at once; the core's registers take its held reset, asserted and released by registers of clk, and the window SRAMs' clock gates are closed from the edge at which it asserts to the second edge after its release, so that the reset changes no SRAM input near an edge that clocks the SRAM (tb/reset_memory)"
+reason = "the core reset clears its synchronizer's two stages, and through the second the decision ports' gates, at once; the second stage is the input of the ring side's ready synchronizer; the core's registers take its held reset, asserted and released by registers of clk, which asserts after the last ring_clk edge at which the ring side can still take an update (tb/ring_gate), and the window SRAMs' clock gates are closed from the edge at which it asserts to the second edge after its release, so that the reset changes no SRAM input near an edge that clocks the SRAM (tb/reset_memory)"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_reset_sync.stage2"]
 modes  = ["func"]
-reason = "the core reset's second stage clears the ring side's ready synchronizer at once and is its input, so that the ring refuses updates from the moment rst_n falls and learns of the release through both stages"
+reason = "the ring side learns of the core reset's assertion and release through its own two-stage synchronizer, cleared by the ring reset alone, so that its registers take the core's state only just after a ring_clk edge"
 
 [[crossing]]
 scheme = "other"

@@ -16,6 +16,8 @@ module ring_reset_tb;
   localparam real CLEARANCE      = 0.2;
   localparam int  CORE_RESET_MIN = 32;
   localparam int  RING_RESET_MIN = 4;
+  localparam int  CLEAR_EDGE     = 24;
+  localparam real NEVER          = 1.0e15;
 
   // Case edges are counted from the update that ends each start, so that
   // the case frame's update is edge 41
@@ -24,7 +26,11 @@ module ring_reset_tb;
   localparam int POLL_LIMIT  = 4;
   localparam int PHASES      = 3;
   localparam int FALLS       = 5;
+  localparam int LATE_FALLS  = 3;
+  localparam int LAST_EDGE   = 5;
   localparam int RING_CASES  = 6;
+  localparam int LONG_CASES  = 3;
+  localparam int LONG_RISE   = 127;
 
   // Commands
   localparam logic [3:0]  OP_SET_STEP = 4'd4;
@@ -33,10 +39,16 @@ module ring_reset_tb;
   localparam logic [39:0] STATUS_WORD = 40'h00_0000_0007;
 
   // Responses with nothing taken since both resets
-  localparam logic [39:0] IDLE_READY   = 40'h00_0000_0001;
-  localparam logic [39:0] REFUSED      = 40'h00_0000_0004;
-  localparam logic [39:0] STATUS_TAKEN = 40'h00_0000_0073;
-  localparam logic [39:0] STATUS_DONE  = 40'h00_0000_5879;
+  localparam logic [39:0] IDLE_READY    = 40'h00_0000_0001;
+  localparam logic [39:0] IDLE_IN_RESET = 40'h00_0000_0000;
+  localparam logic [39:0] REFUSED       = 40'h00_0000_0004;
+  localparam logic [39:0] STATUS_TAKEN  = 40'h00_0000_0073;
+  localparam logic [39:0] STATUS_DONE   = 40'h00_0000_5879;
+
+  // Responses after a SET_STEP taken and dropped
+  localparam logic [39:0] STEP_TAKEN    = 40'h00_0000_0043;
+  localparam logic [39:0] STEP_IN_RESET = 40'h00_0000_0040;
+  localparam logic [39:0] STEP_DROPPED  = 40'h00_0000_0041;
 
   // ==========================================================================
   // Design under test
@@ -206,10 +218,11 @@ module ring_reset_tb;
   endtask
 
   // A response is reported at the update that loaded it
-  int     update_edge;
-  longint update_cycle;
-  int     read_edge;
-  longint read_cycle;
+  int      update_edge;
+  longint  update_cycle;
+  realtime update_time;
+  int      read_edge;
+  longint  read_cycle;
 
   task automatic expect_response(input logic [39:0] response, input logic [39:0] expected, input string what);
     if (response !== expected) begin
@@ -235,6 +248,7 @@ module ring_reset_tb;
     ring_update = 1'b1;
     @(posedge ring_clk);
     update_cycle = clk_cycles;
+    update_time  = $realtime;
     @(negedge ring_clk);
     update_edge = case_edge();
     ring_update = 1'b0;
@@ -312,18 +326,43 @@ module ring_reset_tb;
   // the second clk edge after the rise, and the ring side sees that through
   // two ring_clk stages, so it must report ready at the third ring_clk edge
   // after that clk edge.
-  int fall_count;
-  int rise_count;
-  bit rise_seen;
-  int expected_release;
+  int      fall_count;
+  int      rise_count;
+  bit      rise_seen;
+  int      expected_release;
+  realtime fall_time;
+  longint  fall_cycle;
+  realtime clear_time;
+
+  // The bench keeps the fall at least 0.2 ns from every clk edge, so the
+  // core's registers must clear at the 24th clk edge after it. The fall of
+  // their reset inside the design, dut.core_rst_n, is recorded beside that
+  // count, because no port shows it.
+  realtime core_clear_time;
+  longint  core_clear_cycle;
+
+  always @(negedge dut.core_rst_n) begin
+    core_clear_time  = $realtime;
+    core_clear_cycle = clk_cycles;
+  end
+
+  function automatic realtime in_reset_time();
+    return core_clear_time < clear_time ? core_clear_time : clear_time;
+  endfunction
 
   task automatic pulse_core_reset(input realtime fall_at, input realtime low_time);
-    pulse_active = 1'b1;
-    rise_seen    = 1'b0;
+    pulse_active    = 1'b1;
+    rise_seen       = 1'b0;
+    clear_time      = NEVER;
     #(fall_at - $realtime);
-    rst_n      = 1'b0;
-    fall_count = ring_edge;
-    #(low_time);
+    core_clear_time = NEVER;
+    rst_n           = 1'b0;
+    fall_count      = ring_edge;
+    fall_cycle      = clk_cycles;
+    fall_time       = $realtime;
+    repeat (CLEAR_EDGE) @(posedge clk);
+    clear_time = $realtime;
+    #(fall_time + low_time - $realtime);
     rst_n      = 1'b1;
     rise_count = ring_edge;
     rise_seen  = 1'b1;
@@ -365,7 +404,11 @@ module ring_reset_tb;
   real         case_delay;
   int          release_edge;
   int          release_update;
+  int          release_runs;
   int          release_count [0:9];
+  bit          step_taken;
+  int          update_count [1:LAST_EDGE];
+  int          taken_count [1:LAST_EDGE];
 
   function automatic realtime low_time();
     return CLK_PERIOD * low_cycles + low_extra;
@@ -376,7 +419,7 @@ module ring_reset_tb;
   // the core's release, at the second clk edge after it, is clear of
   // ring_clk edges, so that no result rests on the order of simultaneous
   // events.
-  task automatic place_core_case();
+  task automatic place_core_case(input string kind);
     real rise_rel;
     real core_rel;
     real rise_phase;
@@ -390,15 +433,62 @@ module ring_reset_tb;
       if (clear_of_clk(rise_rel, case_delay) && clear_of_ring(rise_rel) && clear_of_ring(core_rel)) break;
       low_extra = low_extra + 0.37;
     end
-    case_label = $sformatf("core case %0d (update at edge %0d after the fall, fall %.2f ns after a ring_clk edge, clk phase %.2f ns, low %0d cycles + %.2f ns)",
-                           case_count, edge_after_fall, fall_offset, clk_phase, low_cycles, low_extra);
+    case_label = $sformatf("%s %0d (update at edge %0d after the fall, fall %.2f ns after a ring_clk edge, clk phase %.2f ns, low %0d cycles + %.2f ns)",
+                           kind, case_count, edge_after_fall, fall_offset, clk_phase, low_cycles, low_extra);
   endtask
 
-  // Refusal run. The update at edge 82 comes about 30 edges after the
-  // release, so its response must already read ready, with no command
-  // taken, and the STATUS_READ sent with it must find mu still zero.
-  task automatic refusal_run();
+  // Outcome by the update edge, as the table of the interface
+  // specification, section 5.1, gives it
+  task automatic judge_update(input logic [39:0] response);
+    logic [39:0] expected;
+
+    step_taken = response[2] !== 1'b1;
+    if (edge_after_fall <= 2)      expected = STEP_TAKEN;
+    else if (edge_after_fall == 3) expected = step_taken ? STEP_TAKEN : REFUSED;
+    else                           expected = REFUSED;
+    expect_response(response, expected, $sformatf("update at edge %0d after rst_n fell", edge_after_fall));
+    update_count[edge_after_fall]++;
+    if (step_taken) taken_count[edge_after_fall]++;
+  endtask
+
+  // Core clear at the 24th clk edge, and no update taken from the earlier
+  // of that edge and the fall of the core's reset on
+  task automatic check_clear(input realtime step_time);
+    if (step_taken && step_time >= in_reset_time()) begin
+      fail_at($sformatf("update taken %.2f ns after rst_n fell, with the core's registers in reset from %.2f ns",
+                        step_time - fall_time, in_reset_time() - fall_time), read_edge, read_cycle);
+    end
+    if (core_clear_time == NEVER) begin
+      fail_at("the core's registers did not clear in the reset", read_edge, read_cycle);
+    end else if (core_clear_cycle - fall_cycle != CLEAR_EDGE) begin
+      fail_at($sformatf("the core's registers cleared at clk edge %0d after rst_n fell, expected %0d",
+                        core_clear_cycle - fall_cycle, CLEAR_EDGE), read_edge, read_cycle);
+    end
+  endtask
+
+  // Later response, which must agree with the outcome
+  task automatic expect_later(input logic [39:0] response, input bit ready, input string what);
+    logic [39:0] expected;
+
+    if (step_taken) expected = ready ? STEP_DROPPED : STEP_IN_RESET;
+    else            expected = ready ? IDLE_READY : IDLE_IN_RESET;
+    if (response[3] === 1'b1 && response[7:4] === OP_SET_STEP) begin
+      fail_at({"SET_STEP reported done: ", show(response)}, read_edge, read_cycle);
+    end
+    expect_response(response, expected, {what, step_taken ? " after the taken SET_STEP" : " after the refused SET_STEP"});
+  endtask
+
+  function automatic string outcome();
+    return step_taken ? "taken and dropped" : "refused";
+  endfunction
+
+  // Update run. The SET_STEP updated at edge 41 is judged once: its own
+  // response and that of the NOP update at edge 82, about 30 edges after
+  // the release, must agree with one outcome, and the STATUS_READ sent
+  // with the NOP must find mu still zero.
+  task automatic update_run();
     logic [39:0] response;
+    realtime     step_time;
 
     fresh_start(case_delay);
     fork
@@ -408,47 +498,97 @@ module ring_reset_tb;
     // SET_STEP across the fall
     frame(STEP_WORD, response);
     expect_response(response, IDLE_READY, "response after the fresh reset");
+    step_time = update_time;
     frame(NOP_WORD, response);
-    expect_response(response, REFUSED, $sformatf("update at edge %0d after rst_n fell", edge_after_fall));
+    judge_update(response);
+    check_clear(step_time);
 
-    // Nothing taken, then a STATUS_READ
+    // After the release, then a STATUS_READ
     frame(STATUS_WORD, response);
-    if (response[3] === 1'b1 && response[7:4] === OP_SET_STEP) begin
-      fail_at({"refused SET_STEP shows as done: ", show(response)}, read_edge, read_cycle);
-    end
-    expect_response(response, IDLE_READY, "next response");
-    check_status_read("STATUS_READ after the refused SET_STEP");
+    expect_later(response, 1'b1, "response after the release");
+    check_status_read({"STATUS_READ after the ", outcome(), " SET_STEP"});
   endtask
 
-  // Release run, with a NOP update at every edge from the first after the
-  // fall. While the ring side is not ready the response of a NOP is zero, so
-  // the segment keeps a NOP and ring_out shows the ready bit after each edge.
-  task automatic release_run();
+  // Long run. The reset lasts until about edge 127, so that the NOP
+  // updates at edges 82 and 123 come in it and the one at edge 164 after
+  // the release.
+  task automatic long_run();
     logic [39:0] response;
-    bit          low;
+    realtime     step_time;
 
-    release_edge   = 0;
-    release_update = 0;
     fresh_start(case_delay);
     fork
       pulse_core_reset(restart_time + fall_rel, low_time());
     join_none
-    shift_zeros(UPDATE_EDGE - edge_after_fall);
+
+    // SET_STEP across the fall
+    frame(STEP_WORD, response);
+    expect_response(response, IDLE_READY, "response after the fresh reset");
+    step_time = update_time;
+    frame(NOP_WORD, response);
+    judge_update(response);
+    check_clear(step_time);
+
+    // In the reset, then after the release
+    repeat (2) begin
+      frame(NOP_WORD, response);
+      expect_later(response, 1'b0, "NOP update in the reset");
+    end
+    if (!rise_seen || rise_count - SETTLE_EDGE < 123) fail("rst_n did not stay low over edge 123");
+    frame(STATUS_WORD, response);
+    expect_later(response, 1'b1, "response after the release");
+    check_status_read({"STATUS_READ after the ", outcome(), " SET_STEP"});
+  endtask
+
+  // Release run, with a NOP update at every edge from the case's edge
+  // after the fall on. The response of a NOP is zero while the ring side is
+  // not ready, so the segment keeps a NOP and ring_out shows the ready bit
+  // after each edge. Edges 1 and 2 must read ready and edge 3 may. One
+  // shift then moves the ready bit out, so that the next update does not
+  // take the response as a command, and skips an edge. Starting at the
+  // case's edge lets each of edges 1 to 4 be read in some case.
+  task automatic release_run();
+    logic [39:0] response;
+    bit          low;
+    int          after_fall;
+    int          ready_edge;
+    int          ready_update;
+    longint      ready_cycle;
+    realtime     ready_time;
+
+    release_edge   = 0;
+    release_update = 0;
+    ready_edge     = 0;
+    fresh_start(case_delay);
+    fork
+      pulse_core_reset(restart_time + fall_rel, low_time());
+    join_none
+    shift_zeros(UPDATE_EDGE - 1);
 
     // Ready bit at every edge
     while (release_edge == 0 && !(rise_seen && ring_edge - rise_count >= 8)) begin
       update();
-      low = !rise_seen || ring_edge <= rise_count;
+      after_fall = ring_edge - fall_count;
+      low        = !rise_seen || ring_edge <= rise_count;
       if (low && ring_out === 1'b1) begin
-        fail($sformatf("ready at edge %0d after rst_n fell, with rst_n low", ring_edge - fall_count));
-
-        // One shift moves the ready bit out, so that the next update does
-        // not take this response as a command
+        if (after_fall > 3) fail($sformatf("ready at edge %0d after rst_n fell, with rst_n low", after_fall));
+        ready_edge   = after_fall;
+        ready_update = update_edge;
+        ready_cycle  = update_cycle;
+        ready_time   = update_time;
         shift_zeros(1);
+      end else if (low && after_fall <= 2) begin
+        fail($sformatf("not ready at edge %0d after rst_n fell", after_fall));
       end else if (!low && ring_out === 1'b1) begin
         release_edge   = ring_edge - rise_count;
         release_update = case_edge();
       end
+    end
+
+    // Last ready edge in the reset against the core's clear
+    if (ready_edge > 0 && ready_time >= in_reset_time()) begin
+      fail_at($sformatf("ready at edge %0d after rst_n fell, %.2f ns after it, with the core's registers in reset from %.2f ns",
+                        ready_edge, ready_time - fall_time, in_reset_time() - fall_time), ready_update, ready_cycle);
     end
     if (release_edge == 0) begin
       fail($sformatf("not ready by edge %0d after rst_n rose", ring_edge - rise_count));
@@ -480,22 +620,39 @@ module ring_reset_tb;
     check_status_read($sformatf("STATUS_READ at edge %0d after rst_n rose", release_edge));
   endtask
 
-  // Core reset case, three runs
+  // Core reset case. With the update at edge 4 or 5 it makes the update run
+  // alone, because its release and first access runs would repeat those of
+  // the cases with the update at edges 1 to 3.
   task automatic core_case();
     bit failed;
 
-    place_core_case();
-    refusal_run();
+    place_core_case("core case");
+    update_run();
     failed = case_failed;
-    release_run();
-    failed = failed | case_failed;
-    if (release_edge > 0 && release_edge <= 9) release_count[release_edge]++;
-    if (release_edge > 0) begin
-      access_run();
+    if (edge_after_fall <= 3) begin
+      release_run();
       failed = failed | case_failed;
+      release_runs++;
+      if (release_edge > 0 && release_edge <= 9) release_count[release_edge]++;
+      if (release_edge > 0) begin
+        access_run();
+        failed = failed | case_failed;
+      end
     end
     case_failed = failed;
-    if (!failed) $display("pass %s: refused, ready from edge %0d after the rise", case_label, release_edge);
+    if (!failed && edge_after_fall <= 3) begin
+      $display("pass %s: %s, ready from edge %0d after the rise", case_label, outcome(), release_edge);
+    end else if (!failed) begin
+      $display("pass %s: %s", case_label, outcome());
+    end
+    case_count++;
+  endtask
+
+  // Long core reset case, one run
+  task automatic long_case();
+    place_core_case("long core case");
+    long_run();
+    if (!case_failed) $display("pass %s: %s", case_label, outcome());
     case_count++;
   endtask
 
@@ -558,6 +715,7 @@ module ring_reset_tb;
 
   initial begin
     int unsigned seed;
+    string       taken_line;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state     = 32'h9E37_79B9 ^ seed;
@@ -586,13 +744,16 @@ module ring_reset_tb;
     clocks_on    = 1'b1;
     #(6.0 * RING_PERIOD);
 
-    // Core reset cases. The fall 0.8 ns after an edge with 33 cycles low is
-    // the case in which an update was once taken. The fall 0.8 ns before the
-    // next edge puts the assertion just ahead of an update at edge 1.
+    // Core reset cases. The fall 0.8 ns after an edge puts edge 3 149.2 ns
+    // after it, the latest edge that may take an update, and edge 4 after
+    // the core's registers clear. The fall 0.8 ns before the next edge puts
+    // the assertion just ahead of an update at edge 1, and edge 4 ahead of
+    // the clear. Updates at edges 4 and 5 are made with the first three
+    // falls alone.
     for (int phase = 0; phase < PHASES; phase++) begin
       clk_phase = 0.4 + 2.4 * phase;
       for (int fall = 0; fall < FALLS; fall++) begin
-        for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+        for (int edge_index = 1; edge_index <= (fall < LATE_FALLS ? LAST_EDGE : 3); edge_index++) begin
           edge_after_fall = edge_index;
           if (fall == 0) begin
             fall_offset = 0.8;
@@ -609,6 +770,18 @@ module ring_reset_tb;
       end
     end
 
+    // Long core reset cases, one for each edge that may take the update
+    for (int index = 0; index < LONG_CASES; index++) begin
+      edge_after_fall = index + 1;
+      clk_phase       = 0.4 + 2.4 * index;
+      fall_offset     = random_real(0.5, RING_PERIOD - 0.5);
+      if (!clear_of_ring(RING_START + fall_offset)) fall_offset = fall_offset + 0.5;
+      low_cycles      = int'($ceil(RING_PERIOD * (LONG_RISE - UPDATE_EDGE + edge_after_fall) / CLK_PERIOD));
+      low_cycles      = low_cycles + int'(next_random() % 9);
+      low_extra       = random_real(0.0, CLK_PERIOD);
+      long_case();
+    end
+
     // Ring reset cases
     for (int index = 0; index < RING_CASES; index++) begin
       ring_offset = index == 0 ? 0.8 : random_real(0.5, RING_PERIOD - 0.5);
@@ -618,8 +791,15 @@ module ring_reset_tb;
     end
 
     // Figures and verdict
+    taken_line = "updates taken after the fall:";
+    for (int edge_index = 1; edge_index <= LAST_EDGE; edge_index++) begin
+      if (edge_index > 1) taken_line = {taken_line, ","};
+      taken_line = {taken_line, $sformatf(" edge %0d in %0d of %0d", edge_index, taken_count[edge_index],
+                                          update_count[edge_index])};
+    end
+    $display("%s cases", taken_line);
     $display("release after rst_n: edge 3 in %0d cases, edge 4 in %0d cases, another edge in %0d cases",
-             release_count[3], release_count[4], case_count - RING_CASES - release_count[3] - release_count[4]);
+             release_count[3], release_count[4], release_runs - release_count[3] - release_count[4]);
     $display("release after ring_rst_n: edge 5 in %0d of %0d cases", ring_release_count, RING_CASES);
     if (failed_cases == 0) begin
       $display("RING-RESET PASS (%0d cases, seed %0d)", case_count, seed);
