@@ -139,6 +139,11 @@ export TCD_RESET_LEAF_BUFFER  = sg13g2_buf_4
 export TCD_RESET_TRUNK_BUFFER = sg13g2_buf_8
 export TCD_RESET_ROOT_BUFFER  = sg13g2_buf_16
 
+# test_mode's loads hang on a buffer at the port and one leaf buffer for
+# each eight loads (test_mode_tree.tcl).
+export TCD_TEST_MODE_ROOT_BUFFER = sg13g2_buf_8
+export TCD_TEST_MODE_LEAF_BUFFER = sg13g2_buf_4
+
 # The tiles' enable pins hang on a trunk of their own from the port buffer,
 # a buffer every 250 um, and the top's own gates on one buffer beside it.
 export TCD_ENABLE_BUFFER  = sg13g2_buf_8
@@ -175,6 +180,17 @@ export POST_CTS_TCL           = $(TCD_FLOW)/tcd_top/cts.tcl
 # tile's insertion delay, about 1.8 ns. Its pads are sg13g2_buf_2, which add
 # 0.100 ns each beside their load and 0.106 ns once legalized.
 export TCD_TILE_CLOCK_SPACING = 250
+
+# Each SRAM's clock pin gets a buffer of its own 12 um outside the macro's
+# edge, past its 10 um halo (sram_clocks.tcl).
+export TCD_SRAM              = $(SRAM)
+export TCD_SRAM_CLOCK_BUFFER = sg13g2_buf_4
+export TCD_SRAM_CLOCK_OFFSET = 12
+
+# After the tree, every bare input port gets a buffer and fanout is repaired
+# to the Liberty's limit (port_buffers.tcl).
+export TCD_PORT_BUFFER = sg13g2_buf_2
+export TCD_MAX_FANOUT  = 8
 export TCD_BALANCE_BUFFER     = sg13g2_buf_2
 export TCD_BALANCE_STEP       = 0.10
 export TCD_BALANCE_ROUNDS     = 3

@@ -11,16 +11,25 @@
 # The antenna repair's diodes leave nets waiting for new parasitics, which an
 # estimate from the global route does not clear, and repair_timing then stops
 # on EST-0104. A placement estimate first clears them.
+#
+# Legalizing the buffers and routing their nets again moves other wires, and
+# in top-35 run a left one scan path 0.004 ns short at fast, so a second
+# round repairs what the first left under the margin.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+for {set round 1} {$round <= 2} {incr round} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
-global_connect
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair_$round.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  puts "hold_repair: round $round done"
+  report_worst_slack -min -digits 3
+}
 
 # Guides and parasitics of the repaired route
 estimate_parasitics -global_routing
