@@ -205,6 +205,9 @@ top-33b    tcd_top   same, read from the database      -0.92     ..        -0.06
 top-34c    tcd_top   tree and global route again,      -0.91     ..        +0.163    0                      ..                ..                       top-34.rst
                      hold repaired on its wires
 top-34d    tcd_top   same flow from an empty folder    -0.91     ..        +0.163    0                      ..                ..                       top-34.rst
+top-35a    tcd_top   RTL change 8, global route        -0.99     ..        -0.004    0                      ..                ..                       top-35.rst
+top-35b    tcd_top   tree and global route again,      -0.97     ..        +0.032    0                      ..                ..                       top-35.rst
+                     SRAM clock and port buffers
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,
@@ -215,7 +218,7 @@ shows the tile at its 58% start by register bank (``make tile-place-picture``), 
 ``tile-22_place.png`` the kept placement of tile-22 the same way, and
 ``tile-23_place.png`` the square tile s3 of tile-23 (the same script on its
 scratch database). ``top-33_place.png`` shows top-33's run b placed by group (``make
-place-picture RUN=top-33``). Routed pictures:
+place-picture RUN=top-33``), and ``top-35_place.png`` top-35's placement the same way. Routed pictures:
 ``tile-10_final.png``, ``tile-15_final.png`` (the rebuilt tile of signoff-4, its pin block at the east end of the south edge), ``top-12_final.png`` and ``top-20_final.png`` (the first clean route of the current top; ``make pictures``). The
 sign-off runs are in ``signoff-1.rst``, and the flat timing and clock skew
 of their levels in ``flat-1.rst``. ``top-13_place.png`` and ``top-14_place.png``
@@ -264,4 +267,13 @@ before and after RTL change 7                data pins' hold (-0.030 ns) at ever
 ``make reset-memory`` on top-34's global     quiet at all 36 offsets, contents kept: PASS; the "before"  reset-1.rst
 route, ``make reset-memory-case`` on the     tree fires at 12 of 36 with 7 content faults
 "before" tree
+``tb/ring_gate`` on a49660f and RTL          472 trials a corner: 90 (slow) and 38 (fast) mixed          reset-2.rst
+change 8, slow and fast                      outcomes before; none after, PASS
+``tb/ring_reset`` on b9b73d8, a49660f and    66 of 72 cases fail on each earlier tree; 72 of 72 pass     reset-2.rst
+RTL change 8                                 after
+``tb/reset_window`` on RTL change 8 and      PASS with seeds 1 to 3; 276 failed checks with the held     reset-2.rst
+the held reset at the fall                   reset at the fall
+``--only mutants`` on tcd_top, RTL change 8  28 of 30 caught, 1 proved equivalent; 20 of 20 control      mutants.rst
+``make reset-memory`` on top-35's global     quiet at all 36 offsets, contents kept: PASS, on runs a     reset-2.rst
+route                                        and b
 ===========================================  ==========================================================  ============

@@ -38,28 +38,30 @@ still, but in the corner floorplan that it needs the ACS loop places 0.9
 ns worse (runs/tile-23.rst, runs/top-31.rst). The top, with a buffer tree for
 each reset and the channel between the south tiles kept for the pins'
 wires, routes globally with no overflow, and its hold is repaired again
-on the global route's wires (runs/top-34.rst). There setup misses at slow
-by 0.91 ns on the ACS loop, by 0.80 ns in the LMS engine's step and by
-0.18 ns at the candidate registers. Hold is met at both corners (by 0.163
-ns at slow and 0.050 ns at fast), and every SRAM input keeps 0.30 ns of
-hold beyond the Liberty's for the SRAM model's wider window. A detailed
+on the global route's wires (runs/top-35.rst). There setup misses at slow
+by 0.97 ns on the ACS loop and by 0.70 ns in the LMS engine's step. Hold is
+met at both corners (by 0.163 ns at slow and 0.032 ns at fast), every SRAM
+input keeps 0.30 ns of hold beyond the Liberty's for the SRAM model's wider
+window, and no pin breaks a slew, capacitance or fanout limit. A detailed
 route of an earlier placement had 254 faults after 14 passes, at the hub's ends of the crossings to the
 pin blocks, and had not converged (runs/top-27.rst). The room of smaller
 tiles does not help the loop: each pair's candidate registers follow their
 pin block, so a taller strip lengthens the loop (runs/top-32.rst).
 
-The core reset clears the decision ports and the ring side's `ready` as
-soon as `rst_n` falls, so that the ring takes no update once the reset is
-asserted, and clears the core's registers at the third `clk` edge after
-it. The window SRAMs are not clocked from that edge to the second edge
-after the release, so that a core reset changes no SRAM input near an
-edge that clocks it and the SRAMs keep their contents (the interface
-specification, section 5.1; runs/reset-1.rst). On the globally routed top
+The core reset clears the decision ports as soon as `rst_n` falls. The
+ring side learns of it through a synchronizer of `ring_clk`, so an update
+at one of the first three `ring_clk` edges after the fall may still be
+taken, and is then dropped, and every later update is refused. The core's
+registers clear at the 24th `clk` edge after the fall, after the last
+update that the ring side can take. The window SRAMs are not clocked from
+that edge to the second edge after the release, so that a core reset
+changes no SRAM input near an edge that clocks it and the SRAMs keep their
+contents (the interface specification, section 5.1; runs/reset-2.rst). On the globally routed top
 the sign-off command's checks that need no detailed route pass: the early
 run's constraints and exceptions, size, placement, macros, and, on a copy
 with the final stage's net names and supply connections, structure,
 crossings, grid, equivalence with the synthesized netlist and with the RTL,
-and every bench run on both netlists from random starts (runs/top-34.rst). Neither level of the redesign has been through a whole
+and every bench run on both netlists from random starts (runs/top-35.rst). Neither level of the redesign has been through a whole
 run of `signoff`: the gates before routing are not all met, and every
 open item is in signoff/pending. The figures below, and the hand-off
 views, are those of the frozen design (release 1.0 and its repair round
@@ -134,8 +136,8 @@ current repair round (eco-6), which differ from signoff-6 by at most
 | Throughput | 1 symbol per enabled cycle | 1.000 | bench `+case=workload` (signoff-4) |
 | Decisions bit-exact to the reference model | every decision | every decision of the case runs, on RTL and on the final netlists of the tile and the top | bench, gatesim (signoff-4, signoff-7) |
 | Setup at slow corner, tile | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.10 ns at placement; -0.70 ns inside and -0.50 ns at the output budget at sign-off | tile-15, signoff-4 |
-| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop); the redesign, not signed off: -0.91 ns at global route (ACS loop) | top-19, top-20, signoff-7, top-34 |
-| Hold at slow and fast corners | met | tile +0.051 ns; top +0.108 ns at slow, +0.060 ns at typical, +0.026 ns at fast, in both modes; the redesign, not signed off: +0.163 ns at slow and +0.050 ns at fast at global route | signoff-4, signoff-7, top-34 |
+| Setup at slow corner, top | WNS no worse than -0.36 ns at placement, 0 at sign-off | -0.38 ns at placement, -1.67 ns at global route, -2.23 ns at sign-off (ACS loop); the redesign, not signed off: -0.97 ns at global route (ACS loop) | top-19, top-20, signoff-7, top-35 |
+| Hold at slow and fast corners | met | tile +0.051 ns; top +0.108 ns at slow, +0.060 ns at typical, +0.026 ns at fast, in both modes; the redesign, not signed off: +0.163 ns at slow and +0.032 ns at fast at global route | signoff-4, signoff-7, top-35 |
 | Tile utilization | 58% at start | 50.6% at start on a 537.60 x 861.84 um tile; 58% did not route on Metal2 to Metal4 | tile-15, tile-16 |
 | Tile outline | at most 427,000 um2 | 463,325 um2 | signoff-4 |
 | Die outline | at most 3,195,000 um2, 1.59 to 1.61 | 2,259.84 x 1,413.72 um (3,194,781 um2), 1.5985 | signoff-7 |
@@ -159,8 +161,13 @@ The test command, which CI runs, is:
     make test
 
 It runs the bench of both levels with `signoff run --only lock,design,bench`,
-the ring reset bench (`tb/ring_reset`, updates around each reset refused
-and the release timed at the ports), the coverage and mutant checks of
+the ring reset bench (`tb/ring_reset`, each update near a reset judged as
+the interface specification's section 5.1 gives it, and the release timed
+at the ports), the gate-level ring bench with its case on the earlier ring
+segment (`tb/ring_gate`, updates near the fall of `rst_n` on a netlist with
+the cells' delays at slow and fast), the window bench with its case
+(`tb/reset_window`, the words captured between the fall of `rst_n` and the
+core's clear kept), the coverage and mutant checks of
 both levels, the equivalence proofs of the tile's surviving mutants with
 their failing cases, the four-state Icarus run, the tile's flow through global placement with its constraint checks,
 `signoff run --early` on both levels, and the floorplan check with its
@@ -264,47 +271,49 @@ recorded run that feeds it a bad input and must fail.
   decisions' crossing to the tiles keeps +0.11 ns there against +0.44 ns
   before (runs/top-32.rst). Two placements of the top with the held core
   reset miss by 0.16 and 0.48 ns after the tree and 0.58 and 0.91 ns at
-  global routing (runs/top-33.rst), and by 0.91 ns with hold repaired
-  again at global routing (runs/top-34.rst).
+  global routing (runs/top-33.rst), by 0.91 ns with hold repaired
+  again at global routing (runs/top-34.rst), and by 0.97 ns on RTL
+  change 8 (runs/top-35.rst).
 - At global routing the LMS engine's step, from the sequence register
   through the accumulator select, the step and its saturation, misses by
-  0.80 ns (runs/top-34.rst).
-- The global routing figures of top-33 were read in scratch sessions that
-  loaded the route guides file, whose wires the timer does not estimate as
-  it does the route that the database holds (GRT-0008). Their hold figures
-  are wrong that way: top-33's run b read -0.372 ns at slow and -0.169 ns
-  at fast, and -0.062 ns and -0.035 ns from the database. Setup on the loop
-  reads the same either way (runs/top-34.rst).
+  0.70 ns (runs/top-35.rst).
 - Hold is met at global routing, but no repair round on a routed database
   and no extraction has run on the redesign. Flat timing of the tree
-  databases with pin loads alone misses hold by 0.256 ns at slow and 0.155
-  ns at fast from `scan_in[14]` into the core reset synchronizer's scan
-  data pin, whose budget counts from the mean clock arrival of the whole
-  hierarchy, and by 0.169 ns at slow at SRAM 2's data pins without wires
-  (runs/top-34.rst).
-- `test_mode` has no buffer between its port and its twelve loads. At
-  global routing its slew is 4.06 ns at slow against the 2.51 ns limit
-  (runs/top-34.rst).
-- The core's registers clear at the third `clk` edge after `rst_n` falls,
-  so `clk` must run while `rst_n` is low, and the core goes on for two
-  cycles after the fall, with its decision ports already cleared. That a
-  core reset keeps the SRAM contents rests on the memories' run flag and
-  on registers of `clk`, which no path of the sign-off timer covers, since
-  it does not time through a register's clear. The gate-level simulation
-  with delays (`make reset-memory`) fires at 12 of 36 reset offsets on the
-  design before the change and finds 7 words changed, and passes on the
-  committed design's global route at all 36 with the contents kept. It
-  uses one corner (slow), the global route's wire estimate and the tiles
-  from RTL without delays, and Icarus does not evaluate the SRAM model's
-  own timing checks, so the bench applies their windows itself
-  (runs/reset-1.rst).
+  databases with pin loads alone misses hold by 0.375 ns at slow and 0.166
+  ns at fast at SRAM 2's data pins, timed without wires and ahead of the
+  repair at global routing, and by 0.135 ns at fast on a scan path between
+  window read registers (runs/top-35.rst).
+- The core's registers clear at the 24th `clk` edge after `rst_n` falls,
+  so `clk` must run while `rst_n` is low, and the core goes on for 23
+  cycles after the fall, with its decision ports already cleared. The
+  held reset waits that long so that it asserts after the third `ring_clk`
+  edge after the fall, the last at which the ring side, which learns of the
+  reset through its own synchronizer, can still take an update. That bound
+  rests on the specification's clock rates (167 ns of `clk` against 150 ns
+  of `ring_clk`), not on a handshake: below 18 MHz of `ring_clk` an update
+  at one of the first three edges can come after the core's registers have
+  cleared, and is then dropped as well (the interface specification,
+  section 5.2). That a core reset keeps the SRAM
+  contents rests on the memories' run flag and on registers of `clk`, which
+  no path of the sign-off timer covers, since it does not time through a
+  register's clear. The gate-level simulation with delays (`make reset-memory`) passes on the
+  committed design's global route at all 36 reset offsets, with the
+  contents kept. It uses one corner (slow), the global route's wire
+  estimate and the tiles from RTL without delays, and Icarus does not
+  evaluate the SRAM model's own timing checks, so the bench applies their
+  windows itself (runs/reset-2.rst).
 - The ring reset bench is a simulation of the RTL without delays, so it
   cannot show a reset edge that meets a clock edge; its reset edges are
-  kept at least 0.2 ns from every clock edge.
-- The held core reset is the OR of the synchronizer's second stage and its
-  copy three registers later. A pulse of `rst_n` shorter than about two
-  `clk` cycles, below the specification's minimum of 32, can make it
-  glitch; no bench applies one (runs/reset-1.rst).
+  kept at least 0.2 ns from every clock edge. The gate-level ring bench
+  (`make ring-gate`) moves the fall of `rst_n` across the update edge on a
+  netlist of the ring side alone, synthesized apart from the top, with the
+  cells' delays at slow and fast, without wires or a clock tree, and with
+  the clock gates' own delays set to zero; it passes at both corners
+  (runs/reset-2.rst).
+- A low pulse of `rst_n` shorter than 24 `clk` cycles, below the
+  specification's minimum of 32, does not assert the held reset, while the
+  ring side may see it and drop its request, which can leave the two sides
+  of the ring handshake out of step; no bench applies one.
 - The redesigned tile at its 58% start routes globally with no overflow
   only with Metal3 given in full: at an adjustment of 0.05 the kept
   placement of tile-22 overflows 47 gcell edges, and at 0.15 the router
@@ -362,9 +371,12 @@ recorded run that feeds it a bad input and must fail.
 - The bench runs take about 29 to 37 s of simulation, near the 40 s aim.
 - The top's mutant draw follows the RTL. On the RTL before acs-loop-4 its
   survivor 22 was caught by one near-tie in a fixed stream of the `window`
-  case, which a change to that case can lose; on the current RTL the draw's
-  survivor 24 is another mutant, proved equivalent by `make mutant-proofs`
-  (runs/mutants.rst, sections 4 to 6).
+  case, which a change to that case can lose. On the current RTL the draw
+  has two survivors: 24, proved equivalent by `make mutant-proofs`, and 11,
+  the held reset asserted at the fall, which the sign-off command's bench
+  does not catch and the project's window bench does (`make
+  reset-window-case`); the sign-off command counts its own bench alone
+  (runs/mutants.rst, sections 4 to 7).
 - The top's placement rests on a divergence check: in three of five runs
   its second global placement reported a divergence after its last timing
   round and went back to its step of least wire (overflow 0.216), and
