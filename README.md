@@ -153,8 +153,8 @@ current repair round (eco-6), which differ from signoff-6 by at most
 
 The project needs the installed `signoff` command (the sign-off of every
 level), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
-OpenROAD, Verilator 5, Icarus Verilog 13, Python 3 and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+OpenROAD, OpenSTA (`sta`), Verilator 5, Icarus Verilog 13, Python 3, GNU
+patch and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 The test command, which CI runs, is:
 
