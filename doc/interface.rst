@@ -201,12 +201,11 @@ synchronizer. The ring reset is asserted asynchronously. The core reset
 clears the decision ports as soon as ``rst_n`` falls, and the core's
 registers at the 24th ``clk`` edge after it (the 25th where the fall comes
 less than 1 ns before an edge, the 23rd where it comes within a hold time
-after one), so that they clear just after an edge. The
-window SRAMs are not clocked from that edge to the second edge after the
-release, so the reset changes none of their inputs near an edge that clocks
-them. ``clk`` must run while ``rst_n`` is low. In ``test_mode`` each reset
-comes straight from its port. The following
-table gives the effect of each reset.
+after one), so that they clear just after an edge. The window SRAMs are not
+clocked from that edge to the second edge after the release, so the reset
+changes none of their inputs near an edge that clocks them. ``clk`` must run
+while ``rst_n`` is low. In ``test_mode`` each reset comes straight from its
+port. The following table gives the effect of each reset.
 
 =======================  ====================================================================
 Reset                    Effect
@@ -227,9 +226,9 @@ of ``ring_clk``, so that its registers take the reset's assertion only just
 after a ``ring_clk`` edge. Its ``ready`` falls at the second or third
 ``ring_clk`` edge after the fall of ``rst_n``, so the response of an update
 at the third edge reads ``ready`` 0 or 1, and every response from the fourth
-edge on reads 0. An update near the fall is
-judged once, by the ``ready`` that the ring side holds at its edge, and
-every later response agrees with that outcome. The following table gives
+edge on reads 0. An update near the fall is judged once, by the ``ready``
+that the ring side holds at its edge, and every later response agrees with
+that outcome. The following table gives
 the outcome of an update by its ``ring_clk`` edge, counted from the fall.
 
 ==================  ========================================================
@@ -246,14 +245,14 @@ opcode and data of the last command taken stay as they were. A taken
 update reads ready 1, busy 1, refused 0 and its opcode, and every later
 response reads ``done`` 0 with that opcode until a new command is taken, and
 ``busy`` 0 once ``ready`` reads 0.
+
 The third ``ring_clk`` edge after the fall comes at most 150 ns after it,
 and the core's registers clear at least 167 ns after it, so no update is
-taken once they are in reset. That holds for ``ring_clk`` at 18 MHz or
-more (section 5.2). At a lower rate an update at one of the first three
-edges can come after the core's registers have cleared, and is then dropped
-as well. The release of the core reset, and the ring
-reset's assertion and release, reach the other clock's side of the ring
-handshake through a two-stage synchronizer, which clears that side
+taken once they are in reset. That holds for ``ring_clk`` at 18 MHz or more
+(section 5.2). At a lower rate an update at one of the first three edges
+can come after the core's registers have cleared, and is then dropped as
+well. Each reset's assertion and release reach the other clock's side of
+the ring handshake through a two-stage synchronizer, which clears that side
 synchronously. A command is thus either carried out whole or not at all,
 and no coefficient strobe is cut short.
 
