@@ -208,6 +208,7 @@ top-34d    tcd_top   same flow from an empty folder    -0.91     ..        +0.16
 top-35a    tcd_top   RTL change 8, global route        -0.99     ..        -0.004    0                      ..                ..                       top-35.rst
 top-35b    tcd_top   tree and global route again,      -0.97     ..        +0.032    0                      ..                ..                       top-35.rst
                      SRAM clock and port buffers
+top-35c    tcd_top   same flow from an empty folder    -0.97     ..        +0.039    0                      ..                ..                       top-35.rst
 =========  ========  ================================  ========  ========  ========  =====================  ================  =======================  ==============
 
 Placed pictures: ``tile-6_place.png``, ``tile-7_place.png``, ``top-2_place.png``,

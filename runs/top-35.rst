@@ -13,7 +13,9 @@ in a session per corner (``make tile-views TILE_VIEW_STAGE=4_cts``). The
 top ran from synthesis to global routing on four threads and three for the
 tree (run a). Its tree and global route were then built again on run a's
 placement with four changes to the flow (run b), which is what ``make``
-builds now. No detailed route was started.
+builds now. A third build of the committed flow from an empty folder, in
+a work tree of its own (run c), checks that ``make`` gives run b. No
+detailed route was started.
 
 1 Run a
 -------
@@ -107,7 +109,36 @@ fast), and no pin breaks a pulse width or minimum period. ``test_mode``
 meets the slew limit, and so does every SRAM clock pin. The loop's worst
 path ends on ``u_acs.g_pair_choice[1].u_choice.q[18]`` in runs a and b.
 
-5 Sign-off checks
+5 Same flow from an empty folder
+--------------------------------
+
+Run c is ``make``'s flow at the commit of these changes from an empty build
+folder, synthesis to global routing on four threads and three for the
+tree, in 1 h 29 min, beside other runs. Its floorplan database is the same
+to the byte as runs a and b, its placement legalizes to the same wire
+(2,059,722.3 um), its tree's repair finds the same 289 endpoints and adds
+336 buffers, and its global route has the same 3,147,422 um of wire with
+no overflow. The hold repair after global routing found 99 and 3 endpoints
+in its two rounds (run b: 99 and 4). The databases are not the same to the
+byte, and the timing differs by up to 0.04 ns:
+
+==============================  =======  =======
+Figure at global routing        run b    run c
+==============================  =======  =======
+ACS loop, pair choice copies    -0.974   -0.974
+LMS engine                      -0.698   -0.698
+Candidates                      +0.617   +0.617
+Tiles' ``acs_decision`` pins    +0.264   +0.274
+Hold, slow                      +0.163   +0.126
+Hold, fast                      +0.032   +0.039
+Slew, capacitance, fanout       none     none
+Bare input ports                none     none
+==============================  =======  =======
+
+The sign-off checks below ran on run b, which is the database in the
+project's build folder.
+
+6 Sign-off checks
 -----------------
 
 The sign-off command ran on run b's global route. ``--early`` passed lock,
@@ -137,7 +168,7 @@ wires and ahead of the repair at global routing, and -0.135 ns at fast on
 a scan path between window read registers. Across the tile boundary it
 meets setup by +1.580 ns and hold by +0.069 ns at fast.
 
-6 What is open
+7 What is open
 --------------
 
 - Setup at slow at global routing: -0.974 ns (loop) and -0.698 ns (LMS
@@ -146,5 +177,5 @@ meets setup by +1.580 ns and hold by +0.069 ns at fast.
   so hold, slew, capacitance and fanout are not checked on extracted
   parasitics.
 - Run b was built on run a's placement in a folder of its own and copied
-  into the project's build folder; no build of the changed flow from an
-  empty folder has run.
+  into the project's build folder. Run c, from an empty folder, gives the
+  same placement, buffers and route wire, and slack within 0.04 ns.
