@@ -21,7 +21,7 @@ Port                Dir   Width  Edge   Function
 ``sample_valid``    in    1      west   sample valid and global enable
 ``decision0..3``    out   3      east   final PAM5 decision of pair 0 to 3
 ``decision_valid``  out   1      east   decision ports hold a new decision
-``ring_clk``        in    1      west   ring clock, 20 MHz at most; outside a core reset it may run slower or stop
+``ring_clk``        in    1      west   ring clock, 20 MHz at most; it may run slower or stop, except as section 5.2 requires in a core reset
 ``ring_rst_n``      in    1      west   ring reset, active low, asynchronous
 ``ring_update``     in    1      west   ring frame strobe
 ``ring_in``         in    1      west   ring serial data in
@@ -213,8 +213,11 @@ Reset                    Effect
 ``rst_n`` alone          clears the datapath, the metrics, the survivors, both coefficient
                          sets and ``mu``, sets the freeze flag and leaves the engine in
                          FROZEN. The SRAM contents are kept. The ring segment reports
-                         ``ready`` low and refuses commands. A command in flight is dropped:
-                         it is never reported done, and the reset clears whatever it set.
+                         ``ready`` low and refuses commands. A command whose result has not
+                         reached the ring side by the last ``ring_clk`` edge whose response
+                         reads ``ready`` 1 is dropped: it is never reported done. A command
+                         whose result has reached it by then is reported done with that
+                         result. Either way the reset clears whatever the command set.
 ``ring_rst_n`` alone     clears the ring segment and its response word; ``mu``, the freeze
                          flag and the engine are kept. A command in flight that has not been
                          carried out is dropped. Decoding continues.

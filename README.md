@@ -262,18 +262,10 @@ recorded run that feeds it a bad input and must fail.
   0.38 ns of logic and met at placement with the loop alone, but lost more
   than the original once the tree's repair was legalized
   (runs/acs-loop-2.rst). The redesigned loop compares path metrics and
-  arrives 1.08 ns earlier at synthesis (runs/acs-loop-3.rst); in the
-  two-row top it misses by 1.08 ns at placement under the model, 0.46 ns
-  after the tree and 0.96 ns at global routing (runs/top-27.rst). With each
-  tile's decisions formed after the pair choice copies it arrives 0.11 ns
-  earlier at synthesis (runs/acs-loop-4.rst); one placement of that top
-  misses by 0.64 ns after the tree and 0.88 ns at global routing, and the
-  decisions' crossing to the tiles keeps +0.11 ns there against +0.44 ns
-  before (runs/top-32.rst). Two placements of the top with the held core
-  reset miss by 0.16 and 0.48 ns after the tree and 0.58 and 0.91 ns at
-  global routing (runs/top-33.rst), by 0.91 ns with hold repaired
-  again at global routing (runs/top-34.rst), and by 0.97 ns on RTL
-  change 8 (runs/top-35.rst).
+  arrives 1.08 ns earlier at synthesis (runs/acs-loop-3.rst), and 0.11 ns
+  earlier again with each tile's decisions formed after the pair choice
+  copies (runs/acs-loop-4.rst). It still misses at global routing, by the
+  figure given at the head of this file (runs/top-35.rst).
 - At global routing the LMS engine's step, from the sequence register
   through the accumulator select, the step and its saturation, misses by
   0.70 ns (runs/top-35.rst).
@@ -310,6 +302,12 @@ recorded run that feeds it a bad input and must fail.
   cells' delays at slow and fast, without wires or a clock tree, and with
   the clock gates' own delays set to zero; it passes at both corners
   (runs/reset-2.rst).
+- No bench checks how a command whose result crosses to the ring side
+  around the fall of `rst_n` is reported (the interface specification,
+  section 5.1: done with its result when the result has reached the ring
+  side by the last `ring_clk` edge whose response reads `ready` 1, dropped
+  otherwise). The ring reset bench makes its update at the first to fifth
+  edge after the fall, when no result can cross before `ready` falls.
 - A low pulse of `rst_n` shorter than 24 `clk` cycles, below the
   specification's minimum of 32, does not assert the held reset, while the
   ring side may see it and drop its request, which can leave the two sides
